@@ -14,8 +14,20 @@ while [ "$1" != "--" ]; do
 done
 shift
 
-stamps=build/$design/stamps
+# A design name keeps its stamps under build/, and a work folder (a path) keeps them in itself.
+if [[ $design == */* ]]; then
+    stamps=$design/stamps
+    design=$(basename "$design")
+else
+    stamps=build/$design/stamps
+fi
 mkdir -p "$stamps"
+
+# Refuse to run without the upstream stage's stamp
+if [ -n "$upstream" ] && [ ! -f "$stamps/$upstream.hash" ]; then
+    echo "$design $stage: no stamp for $upstream in $stamps" >&2
+    exit 1
+fi
 
 # Hash the inputs, the settings and the upstream stamp
 # A stage is redone when what it reads changes, whatever the file dates say.

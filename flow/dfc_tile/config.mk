@@ -21,9 +21,7 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 export CLOCK_GATE_MIN_FLOPS = 4
-# Staging FIFO write enables come straight from the input ports, and an ICG sees the clock about 160 ps
-# before the registers do, so FIFO flops keep a mux enable and stay behind the wavefront gate only.
-export CLOCK_GATE_EXCLUDE = u_*_fifo.*
+# Staging FIFO entry enables come from the write count register, so FIFO flops share inferred clock gates too.
 
 # Floorplan
 export TILE_UTILIZATION = 57
@@ -52,8 +50,12 @@ export PLACE_DENSITY = 0.62
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 6
-export SETUP_SLACK_MARGIN = 0
+# Sign-off read 4 ps more hold and 4 ps less setup than the flow on the first routed tile, and the cluster's
+# flat timing reads hold inside a tile a few picoseconds worse again.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 5
+# Sign-off found 0.35 to 0.37 ns on one scan enable branch that the flow had repaired to its 0.32 ns limit.
+export SLEW_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/tile_route.tcl
