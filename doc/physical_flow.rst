@@ -143,8 +143,8 @@ repair then delays the reset where it reaches nearby flops too soon.
 The cluster reads the tile views from ``build/cluster_tile_views``, which ``make cluster-tile-views`` writes
 from the tile database named by ``CLUSTER_TILE_VIEW_STAGE`` (``6_final`` by default), so that a later tile
 stage does not change a cluster that is half built. ``make cluster-final`` merges the tile's GDS from the same
-folder, or from ``CLUSTER_TILE_GDS``. The sign-off configuration reads the routed tile's views from
-``build/cluster_tile_views_routed``.
+folder, or from ``CLUSTER_TILE_GDS``. The sign-off configuration reads the same folder, so the cluster is
+signed off with the tile views that it was built with.
 
 Scan
 ----

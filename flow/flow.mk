@@ -131,29 +131,30 @@ cluster-tile-views:
 	echo "$(CLUSTER_TILE_VIEW_STAGE) $$(git rev-parse --short HEAD)" > $(CLUSTER_TILE_VIEWS)/stage.txt
 
 cluster-synth:
-	$(STAGE) dfc_cluster synth "" $(CLUSTER_RESULTS)/1_synth.odb \
+	$(STAGE) $(CLUSTER_WORK) synth "" $(CLUSTER_RESULTS)/1_synth.odb \
 	    $(CLUSTER_RTL) $(CLUSTER_CONFIG) constraints/dfc_cluster_flow.sdc flow/scripts/synth.tcl \
 	    $(CLUSTER_TILE_VIEWS)/dfc_tile.lef $(CLUSTER_TILE_VIEWS)/dfc_tile_slow.lib $(CLUSTER_TILE_VIEWS)/dfc_tile_fast.lib \
 	    -- $(CLUSTER_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	@cat $(CLUSTER_REPORTS)/synth_cells.txt
 
 cluster-floorplan: cluster-synth
-	$(STAGE) dfc_cluster floorplan synth $(CLUSTER_RESULTS)/2_floorplan.odb \
+	$(STAGE) $(CLUSTER_WORK) floorplan synth $(CLUSTER_RESULTS)/2_floorplan.odb \
 	    flow/scripts/cluster_size.tcl flow/scripts/cluster_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/cluster_pdn.tcl \
 	    -- $(CLUSTER_ORFS) do-floorplan
 
 cluster-place: cluster-floorplan
-	$(STAGE) dfc_cluster place floorplan $(CLUSTER_RESULTS)/3_place.odb \
-	    flow/scripts/cluster_scan_stitch.tcl flow/scripts/cluster_pack.tcl flow/scripts/cluster_rc.tcl \
+	$(STAGE) $(CLUSTER_WORK) place floorplan $(CLUSTER_RESULTS)/3_place.odb \
+	    flow/scripts/cluster_scan_stitch.tcl flow/scripts/cluster_pack.tcl flow/scripts/cluster_rc.tcl flow/scripts/connect_supplies.tcl \
 	    -- $(CLUSTER_ORFS) do-place
 
 cluster-cts: cluster-place
-	$(STAGE) dfc_cluster cts place $(CLUSTER_RESULTS)/4_cts.odb \
+	$(STAGE) $(CLUSTER_WORK) cts place $(CLUSTER_RESULTS)/4_cts.odb \
 	    flow/scripts/cluster_post_cts.tcl \
 	    -- $(CLUSTER_ORFS) do-cts
 
 cluster-route: cluster-cts
-	$(STAGE) dfc_cluster route cts $(CLUSTER_RESULTS)/5_route.odb \
+	$(STAGE) $(CLUSTER_WORK) route cts $(CLUSTER_RESULTS)/5_route.odb \
+	    flow/scripts/cluster_route.tcl \
 	    -- $(CLUSTER_ORFS) do-route
 
 # Merge the routed tile's layout into the cluster's GDS
@@ -162,7 +163,7 @@ CLUSTER_TILE_GDS ?= $(CLUSTER_TILE_VIEWS)/6_final.gds
 CLUSTER_GDS_SETTINGS = $(if $(wildcard $(CLUSTER_TILE_GDS)),ADDITIONAL_GDS=$(CLUSTER_TILE_GDS),GDS_ALLOW_EMPTY=dfc_tile)
 
 cluster-final: cluster-route
-	$(STAGE) dfc_cluster final route $(CLUSTER_RESULTS)/6_final.gds \
+	$(STAGE) $(CLUSTER_WORK) final route $(CLUSTER_RESULTS)/6_final.gds \
 	    $(wildcard $(CLUSTER_TILE_GDS)) \
 	    -- $(CLUSTER_ORFS) $(CLUSTER_GDS_SETTINGS) do-finish do-gds
 

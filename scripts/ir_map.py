@@ -98,8 +98,9 @@ def draw_map(out, net, limit, caption, png):
         for row in rows:
             voltage = float(row[5])
             drop = 100.0 * ((SUPPLY - voltage) if net == "VDD" else voltage) / SUPPLY
-            if row[0] in blocks:
-                block_drops[row[0]] = max(drop, block_drops.get(row[0], 0.0))
+            block = row[0].split("_load_")[0]
+            if block in blocks:
+                block_drops[block] = max(drop, block_drops.get(block, 0.0))
                 continue
             column = int((float(row[3]) - die[0]) * pixels_per_um) // 4 * 4
             line = (map_height - 1 - int((float(row[4]) - die[1]) * pixels_per_um)) // 4 * 4
@@ -139,10 +140,13 @@ def main():
     parser.add_argument("--pictures", default="runs")
     parser.add_argument("--levels", nargs="+", default=list(LEVELS))
     parser.add_argument("--tile-powers", help="tile powers at the workload, in place of the power run's")
+    parser.add_argument("--cluster-work", default="build/dfc_cluster", help="the cluster's flow work folder")
+    parser.add_argument("--tile-views", default="build/dfc_tile/views", help="the tile views that the cluster read")
     arguments = parser.parse_args()
     power = pathlib.Path(arguments.power)
     vcd = power / "workload.vcd"
-    results = {level: pathlib.Path(f"build/{level}/results/asap7/{level}/base") for level in LEVELS}
+    results = {"dfc_tile": pathlib.Path("build/dfc_tile/results/asap7/dfc_tile/base"),
+               "dfc_cluster": pathlib.Path(arguments.cluster_work) / "results/asap7/dfc_cluster/base"}
 
     # Read each tile's workload power from the power run
     tile_powers = {}
@@ -176,7 +180,7 @@ def main():
         environment = dict(os.environ, IR_LEVEL=level, IR_DB=str(database), IR_SCALE=str(SCALE), IR_OUT=str(out),
                            IR_VCD=str(vcd), IR_SPEF=str(spef) if spef.exists() else "",
                            IR_RC_SCRIPT=f"flow/scripts/{level.removeprefix('dfc_')}_rc.tcl",
-                           IR_TILE_LIBERTY="build/dfc_tile/views/dfc_tile_typical.lib")
+                           IR_TILE_LIBERTY=f"{arguments.tile_views}/dfc_tile_typical.lib")
         if level == "dfc_tile":
             environment["IR_SCOPE"] = f"{SCOPE}/{peak_tile}"
         else:
@@ -186,7 +190,7 @@ def main():
 
             # Feed each rail at its bumps, from the flow's own list of feed points
             listing = subprocess.run([sys.executable, "scripts/bump_sources.py",
-                                      f"build/dfc_cluster/reports/asap7/dfc_cluster/base/cluster_size.txt"],
+                                      f"{arguments.cluster_work}/reports/asap7/dfc_cluster/base/cluster_size.txt"],
                                      capture_output=True, text=True)
             if listing.returncode != 0:
                 fail(f"bump_sources.py stopped: {listing.stderr.strip()}")
@@ -196,7 +200,7 @@ def main():
                 if not points:
                     fail(f"bump_sources.py listed no {net} feed point")
                 (out / f"{net}.vsrc").write_text("".join(f"{x},{y},1,{voltage}\n" for x, y in points))
-                print(f"ir_map: {len(points)} {net} feed points on M9, five on each bump")
+                print(f"ir_map: {len(points)} {net} feed points on M9, at the crossings of the rail's straps under each pad")
 
         print(f"ir_map: analysing {level} from {database}, stamp {database_stamp}")
         with open(out / "ir_map.log", "w") as log:

@@ -16,29 +16,101 @@ proc fail {message} {
 read_db $::env(IR_DB)
 source tests/power/plain_names.tcl
 
+# Spread each tile's current along its M6 supply pins
+# analyze_power_grid draws a block's current at the middle of each of its pin shapes, which would send a
+# tile's whole current along its M6 straps to their centres. Small load cells on the straps, at the
+# tile's own M5 pitch, draw it evenly instead, and the tile instance then draws nothing itself.
+proc place_tile_loads {tiles step out_dir} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set straps {}
+    foreach tile $tiles {
+        set inst [$block findInst $tile]
+        if {[$inst getOrient] ne "R0"} {
+            fail "tile $tile is not placed in R0"
+        }
+        lassign [$inst getOrigin] origin_x origin_y
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] eq "M6"} {
+                        lappend straps [list $tile [$mterm getName] \
+                            [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+                            [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $straps] == 0} {
+        fail "the tiles have no M6 supply pins"
+    }
+
+    # Write one load cell a supply pin, as wide as the strap
+    set height [expr {([lindex $straps 0 5] - [lindex $straps 0 3]) / double($micron)}]
+    set lef [open $out_dir/tile_loads.lef w]
+    puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+    foreach {pin use} {VDD POWER VSS GROUND} {
+        puts $lef "MACRO TILE_LOAD_$pin\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 0.4 BY $height ;"
+        puts $lef "  PIN $pin\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;\n        RECT 0 0 0.4 $height ;\n    END\n  END $pin"
+        puts $lef "END TILE_LOAD_$pin"
+    }
+    puts $lef "END LIBRARY"
+    close $lef
+    read_lef $out_dir/tile_loads.lef
+
+    # Place them along every strap
+    set loads {}
+    set pitch [expr {round($step * $micron)}]
+    set width [expr {round(0.4 * $micron)}]
+    foreach strap $straps {
+        lassign $strap tile pin x_low y_low x_high y_high
+        set master [[ord::get_db] findMaster TILE_LOAD_$pin]
+        for {set x [expr {$x_low + $pitch / 2}]} {$x + $width <= $x_high} {incr x $pitch} {
+            set load [odb::dbInst_create $block $master "${tile}_load_[llength $loads]"]
+            $load setLocation $x $y_low
+            $load setPlacementStatus FIRM
+            lappend loads [list $tile $pin [$load getName]]
+        }
+    }
+    return $loads
+}
+
 # Connect every cell's supply pins
 # Buffers added in placement repair come without supply connections, and the solver would leave their
 # current out, so the connection rules stored in the database are applied again here.
 proc count_unpowered {} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        set powered 0
+        set supplies 0
+        set open 0
         foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] eq "POWER" && [$iterm getNet] ne "NULL"} {
-                set powered 1
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                incr supplies
+                if {[$iterm getNet] eq "NULL"} {
+                    set open 1
+                }
             }
         }
-        if {!$powered} {
+        if {$supplies == 0 || $open} {
             incr count
         }
     }
     return $count
 }
-puts "ir_map: [count_unpowered] instances in the database have no supply connection"
+puts "ir_map: [count_unpowered] instances in the database have a supply pin without a net"
 global_connect
 set unpowered [count_unpowered]
 if {$unpowered > 0} {
-    fail "$unpowered instances are still without a supply connection"
+    fail "$unpowered instances still have a supply pin without a net"
+}
+if {$level eq "dfc_cluster"} {
+    set tile_loads [place_tile_loads [lsort [dict keys [read [open $::env(IR_TILE_POWERS)]]]] 5.4 $out_dir]
+    global_connect
+    puts "ir_map: [llength $tile_loads] load cells along the tiles' M6 straps"
 }
 
 # Read the typical corner
@@ -85,10 +157,12 @@ read_vcd -scope $::env(IR_SCOPE) $::env(IR_VCD)
 set scene [sta::cmd_scene]
 set total 0.0
 set cells 0
+# The solver adds a power set here to the cell's own power from STA, so each cell is given only the
+# difference. Setting every tile cell to its own power doubled the tile's drop (0.82% to 1.64%).
 foreach inst [get_cells *] {
     set power [lindex [sta::instance_power $inst $scene] 3]
     if {$power > 0} {
-        set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$scale * $power}]
+        set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {($scale - 1.0) * $power}]
         set total [expr {$total + $scale * $power}]
         incr cells
     }
@@ -99,7 +173,17 @@ if {$level eq "dfc_cluster"} {
         if {[get_cells -quiet $tile] eq ""} {
             fail "no tile instance $tile"
         }
-        set_pdnsim_inst_power -inst $tile -power [expr {$scale * $power}]
+        foreach pin {VDD VSS} {
+            set names {}
+            foreach load $tile_loads {
+                if {[lrange $load 0 1] eq [list $tile $pin]} {
+                    lappend names [lindex $load 2]
+                }
+            }
+            foreach name $names {
+                set_pdnsim_inst_power -inst $name -power [expr {$scale * $power / [llength $names]}]
+            }
+        }
         set total [expr {$total + $scale * $power}]
         puts [format "ir_map: %s draws %.3f mW at %.2f times its workload power" $tile [expr {1e3 * $scale * $power}] $scale]
     }
@@ -113,7 +197,7 @@ set die [$block getDieArea]
 set micron [$block getDbUnitsPerMicron]
 puts $outline "die [expr {[$die xMin] / double($micron)}] [expr {[$die yMin] / double($micron)}] [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]"
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && ![string match TILE_LOAD_* [[$inst getMaster] getName]]} {
         set box [$inst getBBox]
         puts $outline "block [$inst getName] [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}] [expr {[$box xMax] / double($micron)}] [expr {[$box yMax] / double($micron)}]"
     }

@@ -29,7 +29,8 @@ export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan
 export CLUSTER_CHANNEL = 10
-export CLUSTER_BAND_NORTH_SOUTH = 15
+# Each north and south deskew box needs about 88 um of band at half density, which a 15 um band left only by overlapping its neighbor.
+export CLUSTER_BAND_NORTH_SOUTH = 17.28
 export CLUSTER_BAND_WEST_EAST = 15
 export CLUSTER_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = flow/scripts/cluster_size.tcl
@@ -43,28 +44,36 @@ export MAX_ROUTING_LAYER = M7
 
 # Power grid
 export PDN_TCL = flow/scripts/cluster_pdn.tcl
-export CLUSTER_M5_STRAP = 0.12 0.072 10.8 2.7
+# Rows in the west and east bands stop at the tile halo, where an M5 strap reaches no rail. The M5 offset
+# puts two pairs inside the west band's rows and one in the middle of the east band's.
+export CLUSTER_M5_STRAP = 0.12 0.072 10.8 0.5
 export CLUSTER_M6_STRAP = 0.288 0.096 10.8 2.7
 export CLUSTER_M7_STRAP = 0.544 0.192 10.8 4.32
 export CLUSTER_BUMP_PITCH = 50
 export CLUSTER_BUMP_OFFSET = 25
-export CLUSTER_BUMP_STRAP = 1.6 2.0
+# Width, spacing and pitch of the M8 and M9 pairs, ten pairs to a bump pitch
+export CLUSTER_BUMP_STRAP = 1.5 1.0 5.0
 
 # Placement and scan
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/cluster_scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/cluster_pack.tcl
-export CLUSTER_BOX_DENSITY = 0.60
+# The first global route overflowed inside a north deskew box packed at 0.60.
+export CLUSTER_BOX_DENSITY = 0.50
 export CLUSTER_BOX_GAP = 1.08
 export CLUSTER_PORT_STRIP = 2.16
 export SCAN_BAND_HEIGHT = 2.16
 export SCAN_SYNC_STAGES = sync_first sync_second
 export PLACE_DENSITY = 0.70
+export POST_DETAIL_PLACE_TCL = flow/scripts/connect_supplies.tcl
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/cluster_post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/cluster_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/cluster_rc.tcl

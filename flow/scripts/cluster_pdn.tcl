@@ -19,13 +19,21 @@ add_pdn_stripe -grid cluster -layer M6 -width $m6_width -spacing $m6_spacing -pi
 add_pdn_stripe -grid cluster -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
 # Bump straps on M8 and M9
-# Each pair is centred on a row or column of the bump lattice, which starts at the die's lower-left corner, so both rails run under every pad.
-lassign $::env(CLUSTER_BUMP_STRAP) bump_width bump_spacing
+# A VDD and VSS pair is centred on every row and column of the bump lattice and repeats between them,
+# so that each pad lands on several straps of its own rail and M8 and M9 spread its current as a mesh.
+lassign $::env(CLUSTER_BUMP_STRAP) bump_width bump_spacing bump_pitch
+set bump_pairs [expr {$::env(CLUSTER_BUMP_PITCH) / double($bump_pitch)}]
+if {abs($bump_pairs - round($bump_pairs)) > 1e-6} {
+    error "CLUSTER_BUMP_STRAP pitch $bump_pitch does not divide CLUSTER_BUMP_PITCH $::env(CLUSTER_BUMP_PITCH)"
+}
 set block [ord::get_db_block]
-set margin [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
-set bump_offset [expr {$::env(CLUSTER_BUMP_OFFSET) - $margin - $bump_width - $bump_spacing / 2.0}]
-add_pdn_stripe -grid cluster -layer M8 -width $bump_width -spacing $bump_spacing -pitch $::env(CLUSTER_BUMP_PITCH) -offset $bump_offset
-add_pdn_stripe -grid cluster -layer M9 -width $bump_width -spacing $bump_spacing -pitch $::env(CLUSTER_BUMP_PITCH) -offset $bump_offset
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach {layer core_edge} [list M8 [$core yMin] M9 [$core xMin]] {
+    set first [expr {$::env(CLUSTER_BUMP_OFFSET) - $core_edge / double($micron) - $bump_width - $bump_spacing / 2.0}]
+    set offset [expr {$first - floor($first / $bump_pitch) * $bump_pitch}]
+    add_pdn_stripe -grid cluster -layer $layer -width $bump_width -spacing $bump_spacing -pitch $bump_pitch -offset $offset
+}
 
 # Vias
 # V6 and V8 arrays get a wider cut pitch, because pdngen's default spacing breaks the deck's via rules.
