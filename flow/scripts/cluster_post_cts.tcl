@@ -121,60 +121,121 @@ foreach tile $tiles {
 }
 report_offsets "balanced" $tiles $insertion
 
-# Give the enable register an early tap on the nearest tile's clock net
-# It drives the tiles' clock_enable pins, whose gates see the edge at the tile pin, so it is clocked with the tile pins.
-# Its own inputs come from the five stall tree registers and must still meet setup, so the tap is taken back if they fail.
-set enable [get_cells u_clock_control.wavefront_enable*]
-set enable_clock [get_pins -of_objects $enable -filter "name==CLK"]
-set enable_data [get_pins -of_objects $enable -filter "name==D"]
-set enable_inst [$block findInst [get_full_name $enable]]
-set enable_x [[$enable_inst getBBox] xMin]
-set enable_y [[$enable_inst getBBox] yMin]
-set nearest ""
-foreach tile $tiles {
-    lassign [[[$block findInst $tile] findITerm clk] getAvgXY] found x y
-    set distance [expr {abs($x - $enable_x) + abs($y - $enable_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $tile
-        set nearest_distance $distance
+# Return the clock nets from a pin up to the clock root, with the pin's own net first
+proc clock_path_nets {pin} {
+    set nets {}
+    while {$pin ne ""} {
+        lappend nets [get_full_name [get_nets -of_objects $pin]]
+        set pin [upstream_pin $pin]
     }
-}
-set clock_iterm [$enable_inst findITerm CLK]
-set tree_net [$clock_iterm getNet]
-set tap_net [[[$block findInst $nearest] findITerm clk] getNet]
-$clock_iterm disconnect
-$clock_iterm connect $tap_net
-estimate_parasitics -placement
-set tap_slack [get_property $enable_data slack_max]
-if {$tap_slack < 0} {
-    $clock_iterm disconnect
-    $clock_iterm connect $tree_net
-    estimate_parasitics -placement
-    puts [format "Clock balance: early tap taken back, its inputs would miss by %.1f ps" $tap_slack]
-} else {
-    puts [format "Clock balance: enable register tapped beside %s at %.1f ps, input slack %.1f ps" \
-        $nearest [get_property $enable_clock arrival_max_rise] $tap_slack]
+    return $nets
 }
 
-# Give the core reset synchronizer's last stage the same early tap
-# Its output reaches about 14,000 flops and the tile rst_n pins in one cycle, and a tree across the die takes most of that cycle.
-# Its only input comes from the stage before it, beside it in the same block.
-set release [get_cells u_core_reset_synchronizer.release_second*]
-set release_inst [$block findInst [get_full_name $release]]
-set release_clock [$release_inst findITerm CLK]
-set release_net [$release_clock getNet]
-$release_clock disconnect
-$release_clock connect $tap_net
-estimate_parasitics -placement
-set release_slack [get_property [get_pins -of_objects $release -filter "name==D"] slack_max]
-if {$release_slack < 0} {
-    $release_clock disconnect
-    $release_clock connect $release_net
-    estimate_parasitics -placement
-    puts [format "Clock balance: reset tap taken back, its input would miss by %.1f ps" $release_slack]
-} else {
-    puts [format "Clock balance: reset synchronizer tapped beside %s, input slack %.1f ps" $nearest $release_slack]
+# Return a register's setup slack at its data input and on its outputs
+proc register_slacks {cell} {
+    set inputs [get_pins -of_objects $cell -filter "name==D"]
+    set outputs [get_pins -of_objects $cell -filter "direction==output"]
+    set input_slack 1e9
+    foreach pin $inputs {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF"} { set input_slack [expr {min($input_slack, $slack)}] }
+    }
+    set output_slack 1e9
+    foreach pin $outputs {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF"} { set output_slack [expr {min($output_slack, $slack)}] }
+    }
+    return [list $input_slack $output_slack]
 }
+
+# Return the arrival at the driver of a clock net, or zero at the clock port
+proc net_arrival {name} {
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+    if {[llength $driver] == 0} { return 0.0 }
+    return [get_property [lindex $driver 0] arrival_max_rise]
+}
+
+# Connect a register's clock pin to a net and return its setup slack at the data input and on the outputs
+proc try_tap {label cell clock_iterm net} {
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    estimate_parasitics -placement
+    lassign [register_slacks $cell] input_slack output_slack
+    puts [format "Clock balance: %s on %s at %.1f ps, input slack %.1f ps, output slack %.1f ps" $label [$net getName] \
+        [get_property [get_pins -of_objects $cell -filter "name==CLK"] arrival_max_rise] $input_slack $output_slack]
+    return [list $input_slack $output_slack]
+}
+
+# Move a register's clock pin onto a net of its own clock path or of the nearest tile pin's path
+# The input slack grows and the output slack shrinks with a later tap, so both are found by bisection over the
+# candidates in order of arrival. With a margin, the latest tap whose outputs keep it is taken, else the tap
+# where the two slacks cross. Only the register's own clock pin moves, so every other sink keeps its arrival.
+proc balance_tap {label cell tile_pin {margin ""}} {
+    set block [ord::get_db_block]
+    set clock_iterm [[$block findInst [get_full_name $cell]] findITerm CLK]
+    set ordered {}
+    foreach name [lsort -unique [concat [clock_path_nets [get_pins -of_objects $cell -filter "name==CLK"]] [clock_path_nets $tile_pin]]] {
+        lappend ordered [list $name [net_arrival $name]]
+    }
+    set nets {}
+    foreach entry [lsort -real -index 1 $ordered] {
+        lappend nets [$block findNet [lindex $entry 0]]
+    }
+
+    # Find the first tap whose outputs fall below the margin, or whose input slack passes its output slack
+    set low 0
+    set high [llength $nets]
+    while {$low < $high} {
+        set middle [expr {($low + $high) / 2}]
+        lassign [try_tap $label $cell $clock_iterm [lindex $nets $middle]] input_slack output_slack
+        set later [expr {$margin ne "" ? $output_slack >= $margin : $input_slack < $output_slack}]
+        if {$later} { set low [expr {$middle + 1}] } else { set high $middle }
+    }
+
+    # Take the better of the two taps beside the boundary
+    set best ""
+    set best_score -1e9
+    foreach index [list [expr {$low - 1}] $low] {
+        if {$index < 0 || $index >= [llength $nets]} continue
+        lassign [try_tap $label $cell $clock_iterm [lindex $nets $index]] input_slack output_slack
+        set score [expr {min($input_slack, $output_slack)}]
+        if {$margin ne "" && $index == $low - 1} { set score 1e9 }
+        if {$score > $best_score} {
+            set best_score $score
+            set best [lindex $nets $index]
+        }
+    }
+    lassign [try_tap $label $cell $clock_iterm $best] input_slack output_slack
+    puts [format "Clock balance: %s tapped on %s, input slack %.1f ps, output slack %.1f ps" $label [$best getName] $input_slack $output_slack]
+}
+
+# Return the clock pin of the tile nearest to a cell
+proc nearest_tile_pin {cell tiles} {
+    set block [ord::get_db_block]
+    set box [[$block findInst [get_full_name $cell]] getBBox]
+    set nearest ""
+    foreach tile $tiles {
+        lassign [[[$block findInst $tile] findITerm clk] getAvgXY] found x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $tile
+            set nearest_distance $distance
+        }
+    }
+    return [get_pins $nearest/clk]
+}
+
+# Give the enable register an earlier edge
+# It drives the tiles' clock_enable pins, whose gates see the edge at the tile pin, and its inputs come from the five
+# stall tree registers, so it takes the tap between the tile pin and the top's registers that leaves both sides the most.
+set enable [get_cells u_clock_control.wavefront_enable*]
+balance_tap "enable register" $enable [nearest_tile_pin $enable $tiles]
+
+# Give the core reset synchronizer's last stage an earlier edge in the same way
+# Its output reaches the top's registers and the tile rst_n pins across the die in one cycle, and its only input
+# comes from the stage before it, so the latest tap that keeps the outputs' setup also keeps the hold repair small.
+set release [get_cells u_core_reset_synchronizer.release_second*]
+balance_tap "reset synchronizer" $release [nearest_tile_pin $release $tiles] 20
 
 # Repair setup on the worst tenth of the failing endpoints, and hold
 set ::env(TNS_END_PERCENT) 10
@@ -185,3 +246,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Connect the supplies of the repair buffers
+global_connect
