@@ -163,3 +163,36 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - 3999 at synthesis
      - 51.5% after the tree
      - d89fafa
+   * - :doc:`tile_rebuild_frozen`
+     - dfc_tile
+     - clock tree, frozen RTL, FIFO flops gated
+     - -10.7
+     - -70.2
+     - +11.8
+     - 
+     - not routed
+     - 3579 at synthesis
+     - 57% after the tree
+     - c6f1ef8
+   * - :doc:`tile_rebuild_frozen`
+     - dfc_tile
+     - final, extracted
+     - +11.2
+     - 0
+     - +3.8
+     - 0 (global route)
+     - 0 (router)
+     - 4655
+     - 57%
+     - c6f1ef8
+   * - :doc:`cluster_cts_trial`
+     - dfc_cluster
+     - clock tree, trial on the rebuilt tile's tree views
+     - -112.8
+     - -54581
+     - -216.2
+     - 
+     - not routed
+     - 
+     - 
+     - c6f1ef8
