@@ -97,26 +97,26 @@ Cluster
 
 The cluster outline follows from the tile's LEF. The tiles step by the tile size plus a 10 um channel,
 rounded down to 0.432 um in x and 2.16 um in y, so that their pins stay on the cluster's M4 and M5 tracks
-and their rows on the cluster's rows. The array sits 15 um in from every die edge. Soft blockages keep the
-placer's logic out of the channels. With the 97.74 um tile the steps are 107.568 um and 105.84 um, the
-channels 9.83 um and 8.10 um, and the die 450.684 x 233.82 um.
+and their rows on the cluster's rows. The array sits 15.12 um in from the west and east die edges and
+17.28 um from the north and south edges. Soft blockages keep the placer's logic out of the channels. With
+the 92.61 um tile the steps are 102.384 um and 101.52 um, the channels 9.77 um and 8.91 um, and the die
+430.002 x 228.69 um.
 
-The west and east bands are as deep as the north and south bands, because each of those edges carries two
-deskew buffers, one in front of each tile row. A deskew buffer holds about 1,120 flops and 585 um2 of cells
-after the scan swap, so at 60% density it needs 975 um2. In front of a 97.7 um tile, less the 1.08 um core
-margin, a 2.16 um strip for the port buffers and a 1.08 um gap to the tile, the band depth must be at least
-
-   975 / 97.7 + 1.08 + 2.16 + 1.08 = 14.3 um
-
-and 15 um leaves each west and east deskew buffer 90 um of its tile's 97.7 um. With the 10 um of the first
-outline it needs 169 um and spills into the corners.
+A deskew buffer holds about 1,120 flops and 570 um2 of cells after the scan swap, so at 50% density it
+needs about 1,140 um2. A north or south band keeps 1.08 um of core margin, a 2.16 um strip for the port
+buffers and a 1.08 um gap to the tiles, so a 17.28 um band leaves a box 12.96 um deep and 88 um wide. Four
+of them, the control block and the north stall group fit along the 430 um north band without overlapping.
+With a 15 um band each box had to be about 105 um wide, and the boxes of columns 0 and 1 (and 2 and 3)
+overlapped once the control block had pushed the middle ones aside. The west and east bands carry two deskew
+buffers each, one in front of each tile row, and at 15 um each box is 10.8 um deep over about 105 um of
+its tile row.
 
 ``cluster_pack.tcl`` gives each unit its own box in the bands, and moves the unit's cells into the box after
 each global placement, keeping the placer's order along both axes. The units are found by instance name
 (``gen_deskew[N]``, ``u_stall_north`` and the other edge groups, and the control block of ``u_stall_tree``,
 ``u_clock_control``, ``u_ring_node`` and the ring crossing), and their gates through nets of fanout 24 or
 less that reach one unit only. Gates on a port or a tile pin stay with the placer. Each deskew buffer's box
-is centred on its own tile at 60% density. The control block sits above the centre channel with the north
+is centred on its own tile at 50% density. The control block sits above the centre channel with the north
 stall group beside it, which moves the north deskew buffer of column 1 about 6 um west. The other stall
 groups sit at the middle of their bands. The placer's own regions are not used, because it counts the die
 outside a region into the region's fixed area and diverges (GPL-0304).
@@ -125,19 +125,22 @@ Boundary operand and stall pins sit on the die edge in front of their own edge t
 the tile pins. Clock, reset, ring and test pins sit at the middle of the north edge.
 
 The cluster grid has M1 and M2 rails, M5 and M6 straps in the band, M7 straps of 0.544 um every 10.8 um
-that cross the tiles and land on their M6 pins, and pairs of 1.6 um M8 and M9 straps 2.0 um apart. Each M8
-and M9 pair is centred on a row or column of the bump lattice, which starts 25 um in from the die's
-lower-left corner with a 50 um pitch, so both rails run under every pad.
+that cross the tiles and land on their M6 pins, and a mesh of VDD and VSS pairs on M8 and M9 (1.5 um straps,
+1.0 um apart, 5.0 um pitch). The bump lattice starts 25 um in from the die's lower-left corner with a 50 um
+pitch, and a pair is centred on each of its rows and columns, so every 20 um pad covers four straps of its own
+rail on each layer. :doc:`../runs/ir_grid_top` gives the drop that chose the mesh.
 
 After the clock tree, ``cluster_post_cts.tcl`` lines the tiles up with the top's registers. A tile's flops
 see the edge later than its clock pin by the tile's insertion delay, the ``max_clock_tree_path`` of its slow
 Liberty view. The script compares each tile pin's arrival plus that delay with the mean arrival at the top's
 registers. Where the tiles are late, every register branch that leaves the tile clock paths gets the same
 chain of buffers. Where a tile is early, a chain goes in front of its clock pin. The enable register that
-drives the tiles' ``clock_enable`` pins is then moved onto the clock net of the nearest tile pin, since the
-tile's wavefront gate sees the edge there. The move is taken back if the register's own inputs from the five
-stall tree registers would miss setup. The last stage of the core reset synchronizer takes the same tap,
-because its output crosses the die to about 14,000 flops and the tile ``rst_n`` pins in one cycle. The hold
+drives the tiles' ``clock_enable`` pins and the core reset synchronizer's last stage then get an earlier edge.
+Each tries the nets of its own clock path and of the nearest tile pin's path in order of arrival. The enable
+register takes the tap where the setup slack at its data input equals the one on its outputs, because its
+inputs come from the stall tree registers at the die edges and its outputs reach the tiles' clock gates, which
+see the edge at the tile pin. The reset stage takes the latest tap whose outputs keep 20 ps, since its
+output crosses the die to the top's reset registers and the tile ``rst_n`` pins in one cycle. The hold
 repair then delays the reset where it reaches nearby flops too soon.
 
 The cluster reads the tile views from ``build/cluster_tile_views``, which ``make cluster-tile-views`` writes

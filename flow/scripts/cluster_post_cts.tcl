@@ -131,21 +131,17 @@ proc clock_path_nets {pin} {
     return $nets
 }
 
+# Return the worst setup slack of the core clock's own paths
+# Paths under a maximum delay without clock latency, such as the reset into the ring crossing, do not move with the tap.
+proc group_slack {args} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -path_group clk {*}$args]
+    if {[llength $paths] == 0} { return 1e9 }
+    return [get_property [lindex $paths 0] slack]
+}
+
 # Return a register's setup slack at its data input and on its outputs
 proc register_slacks {cell} {
-    set inputs [get_pins -of_objects $cell -filter "name==D"]
-    set outputs [get_pins -of_objects $cell -filter "direction==output"]
-    set input_slack 1e9
-    foreach pin $inputs {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack ne "INF"} { set input_slack [expr {min($input_slack, $slack)}] }
-    }
-    set output_slack 1e9
-    foreach pin $outputs {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack ne "INF"} { set output_slack [expr {min($output_slack, $slack)}] }
-    }
-    return [list $input_slack $output_slack]
+    return [list [group_slack -to [get_pins -of_objects $cell -filter "name==D"]] [group_slack -from $cell]]
 }
 
 # Return the arrival at the driver of a clock net, or zero at the clock port
@@ -185,18 +181,33 @@ proc balance_tap {label cell tile_pin {margin ""}} {
     # Find the first tap whose outputs fall below the margin, or whose input slack passes its output slack
     set low 0
     set high [llength $nets]
+    set tried [dict create]
     while {$low < $high} {
         set middle [expr {($low + $high) / 2}]
-        lassign [try_tap $label $cell $clock_iterm [lindex $nets $middle]] input_slack output_slack
+        set slacks [try_tap $label $cell $clock_iterm [lindex $nets $middle]]
+        dict set tried $middle $slacks
+        lassign $slacks input_slack output_slack
         set later [expr {$margin ne "" ? $output_slack >= $margin : $input_slack < $output_slack}]
         if {$later} { set low [expr {$middle + 1}] } else { set high $middle }
     }
 
     # Take the better of the two taps beside the boundary
+    # With a margin that no tap keeps, the latest tap with the best output slack among those tried is taken,
+    # because an earlier edge that buys no setup only adds hold repair.
     set best ""
     set best_score -1e9
+    if {$margin ne "" && $low == 0} {
+        dict for {index slacks} $tried {
+            set score [lindex $slacks 1]
+            if {$score > $best_score || ($score == $best_score && $index > $best_index)} {
+                set best_score $score
+                set best_index $index
+            }
+        }
+        set best [lindex $nets $best_index]
+    }
     foreach index [list [expr {$low - 1}] $low] {
-        if {$index < 0 || $index >= [llength $nets]} continue
+        if {$best ne "" || $index < 0 || $index >= [llength $nets]} continue
         lassign [try_tap $label $cell $clock_iterm [lindex $nets $index]] input_slack output_slack
         set score [expr {min($input_slack, $output_slack)}]
         if {$margin ne "" && $index == $low - 1} { set score 1e9 }
