@@ -144,6 +144,15 @@ full staging FIFO (``STATUS.overfill``) and a second ring request (``BUSY``).
 #. ``SCHEDULE_CONTROL`` is written only while ``RUN_CONTROL.run`` is 0.
 #. The ring controller keeps one request on the ring at a time.
 
+Rule 1 makes sure that the clusters start, but one word per cycle needs a
+lead of at least ``LOOKAHEAD`` + 1 = 7 slots, and the compiler must keep it on
+every stream that is to run at full rate. A boundary word must be written into
+the reader's deskew buffer no later than the edge at which its pop enters the
+look-ahead window, and it takes one edge to cross. The testbench run
+``test=loopback`` returns each word from a neighbor 4 cycles after it leaves,
+and its loop holds one word per cycle with a round-trip lead of 11 slots
+(4 + 7) but carries only 132 words in 200 cycles with 10.
+
 A word takes 2 cycles from one tile's input port to the next tile's, and 4
 cycles across a cluster edge into an empty deskew buffer. Up to 11 words can
 wait in a deskew buffer for alignment. A 12th raises the stall and slows the
@@ -176,10 +185,6 @@ pops are outside the windows while slot 10 is next. Both clusters run slot
 At the start of a schedule the same failure appears with a lead of 2 or less.
 The window fills with slots 0 to 5 before slot 0 runs, and a read in slot 2 or
 earlier freezes the cluster before its own send in slot 0.
-
-Note that a lead of exactly 6 can still cost one frozen edge when no earlier
-word of the stream waits in the deskew buffer, since the word needs one edge
-to cross and one to be counted. A lead of 7 avoids it.
 
 Register ring
 -------------

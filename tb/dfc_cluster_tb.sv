@@ -260,7 +260,8 @@ module dfc_cluster_tb;
     int list_head [STREAMS];
     int list_tail [STREAMS];
 
-    // Echo neighbor for the loopback run
+    // Echo neighbor for the loopback run, which sends each word back at the earliest slot a neighbor cluster could
+    localparam int ECHO_DELAY = 4;
     int echo_from = -1;
     logic [63:0] echo_words [QUEUE_WORDS];
     longint echo_ready [QUEUE_WORDS];
@@ -604,7 +605,7 @@ module dfc_cluster_tb;
         // Feed the echo neighbor
         if (stream == echo_from) begin
             echo_words[echo_tail % QUEUE_WORDS] = word;
-            echo_ready[echo_tail % QUEUE_WORDS] = edge_number + 4;
+            echo_ready[echo_tail % QUEUE_WORDS] = edge_number + ECHO_DELAY;
             echo_tail++;
         end
     endtask
@@ -1545,6 +1546,7 @@ module dfc_cluster_tb;
         end
         note($sformatf("edge hop %0d cycles, tile hop %0.2f cycles", last_output_edge[0] - sent_at,
                        real'(last_output_edge[10] - last_output_edge[0]) / 3.0));
+        crossbar_sweep();
 
         // Popping empty FIFOs must have set every tile's underflow bit
         register_read(TOP, STATUS, status);
@@ -1574,6 +1576,50 @@ module dfc_cluster_tb;
             read_expect(tile[3:0], TILE_STATUS, 32'h3, (tile == 2 || tile == 5) ? 32'h2 : 32'h0);
     endtask
 
+    // Stream that reaches a tile's port through straight passes, in and out alike
+    function automatic int port_stream(int tile, int port);
+        case (port)
+            FROM_NORTH: return tile % 4;
+            FROM_SOUTH: return 4 + tile % 4;
+            FROM_EAST: return 10 + tile / 4;
+            default: return 8 + tile / 4;
+        endcase
+    endfunction
+
+    // Copy one input of each tile in turn to all four of its outputs, while every other tile passes words straight on
+    task automatic crossbar_sweep();
+        logic [63:0] word;
+        logic [31:0] straight;
+        int probes;
+        straight = route_entry(FROM_SOUTH, FROM_NORTH, FROM_WEST, FROM_EAST, NONE, 15, 0, 0, 0, 0);
+        probes = 0;
+        routes_clear();
+        register_write(ALL_TILES, 8'h00, straight);
+        for (int tile = 0; tile < TILES; tile++) begin
+            for (int source = FROM_NORTH; source <= FROM_WEST; source++) begin
+                int input_stream;
+                register_write(tile[3:0], 8'h00, route_entry(source, source, source, source, NONE, 15, 0, 0, 0, 0));
+                core_wait(LOOKAHEAD + 2);
+
+                // Expect the word on the four streams that leave the tile's four sides
+                input_stream = port_stream(tile, source);
+                force_edge[input_stream] = core_edge + 1;
+                core_wait(2);
+                word = sent_words[input_stream][(sent_count[input_stream] - 1) % SENT_WORDS];
+                for (int port = FROM_NORTH; port <= FROM_WEST; port++) expect_push(port_stream(tile, port), word);
+                core_wait(30);
+                for (int port = FROM_NORTH; port <= FROM_WEST; port++)
+                    if (expect_left(port_stream(tile, port)) != 0) begin
+                        fail($sformatf("tile %0d did not copy its source %0d to %s", tile, source, stream_name(port_stream(tile, port))));
+                        expect_clear(port_stream(tile, port));
+                    end
+                probes++;
+            end
+            register_write(tile[3:0], 8'h00, straight);
+        end
+        note($sformatf("crossbar sweep: %0d probes, each tile copied every input port to all four outputs", probes));
+    endtask
+
     task automatic test_startup();
         logic [31:0] cause;
         logic [31:0] status;
@@ -1582,6 +1628,15 @@ module dfc_cluster_tb;
         note("configuring with every input idle");
         read_expect(TOP, STATUS, 32'hffff_ffff, 32'h1);
         read_expect(4'd0, SCHEDULE_CONTROL, 32'h31f, 32'h200);
+
+        // Run with every deskew buffer enabled and empty, since an idle schedule reports no deficit
+        register_write(TOP, DESKEW_ENABLE, 32'hfff);
+        register_write(TOP, RUN_CONTROL, 32'd1);
+        core_wait(20);
+        read_expect(TOP, FREEZE_CAUSE, 32'hffff_ffff, 32'h0);
+        read_expect(TOP, STATUS, 32'h1, 32'h0);
+        register_write(TOP, RUN_CONTROL, 32'd0);
+        note("idle schedule ran with every empty deskew buffer enabled and no shortfall");
 
         // Hold the disabled stall inputs high throughout
         for (int stream = 0; stream < STREAMS; stream++) stall_in_request[stream] = !(stream == 0 || stream == 7);
@@ -1620,6 +1675,125 @@ module dfc_cluster_tb;
         check_full_rate_outputs_pair(first_word + 30, core_edge);
         read_expect(TOP, STATUS, 32'h0fff_ff0f, 32'h0);
         read_expect(4'd0, SCHEDULE_CONTROL, 32'h31f, 32'h000);
+        startup_priming();
+    endtask
+
+    // Entry that sends out of each edge of a tile, either the zero result word or the head popped from that edge
+    function automatic logic [31:0] edge_entry(int tile, bit back);
+        int north;
+        int south;
+        int east;
+        int west;
+        int pop;
+        north = NONE;
+        south = NONE;
+        east = NONE;
+        west = NONE;
+        pop = 0;
+        if (tile < 4) begin
+            north = back ? FROM_NORTH : FROM_RESULT;
+            pop |= POP_NORTH;
+        end else begin
+            south = back ? FROM_SOUTH : FROM_RESULT;
+            pop |= POP_SOUTH;
+        end
+        if (tile % 4 == 0) begin
+            west = back ? FROM_WEST : FROM_RESULT;
+            pop |= POP_WEST;
+        end
+        if (tile % 4 == 3) begin
+            east = back ? FROM_EAST : FROM_RESULT;
+            pop |= POP_EAST;
+        end
+        return route_entry(north, south, east, west, NONE, back ? pop : 0, 0, 0, 0, 15);
+    endfunction
+
+    // Open the wavefront for exactly the priming edges and a few slots, with every deskew buffer enabled and empty
+    task automatic startup_priming();
+        int slots;
+        slots = 5;
+        source_mode[8] = SOURCE_OFF;
+        source_mode[11] = SOURCE_OFF;
+        core_wait(10);
+        core_reset_assert();
+        #40;
+        core_reset_release();
+        await_core_ready();
+
+        // Send the zero result word out of every edge in every slot, and pop nothing
+        for (int stream = 0; stream < STREAMS; stream++) stall_in_request[stream] = stream == 0;
+        for (int tile = 0; tile < TILES; tile++) register_write(tile[3:0], 8'h00, edge_entry(tile, 1'b0));
+        register_write(ALL_TILES, SCHEDULE_LAST, 32'd0);
+        register_write(TOP, DESKEW_ENABLE, 32'hfff);
+        register_write(TOP, STALL_ENABLE, 32'h001);
+        register_write(ALL_TILES, SCHEDULE_CONTROL, 32'd1);
+        routes_clear();
+        expect_clear_all();
+        for (int stream = 0; stream < STREAMS; stream++)
+            for (int word = 0; word < slots; word++) expect_push(stream, 64'd0);
+        register_write(TOP, RUN_CONTROL, 32'd1);
+        core_wait(20);
+
+        // Six priming edges come first, so only the rest execute slots
+        counts_clear();
+        stall_pulse(0, LOOKAHEAD + slots);
+        core_wait(20);
+        for (int stream = 0; stream < STREAMS; stream++)
+            if (phase_count[stream] != slots || expect_left(stream) != 0)
+                fail($sformatf("%0d active edges after a restart sent %0d zero words on %s, expected %0d",
+                               LOOKAHEAD + slots, phase_count[stream], stream_name(stream), slots));
+        read_expect(TOP, FREEZE_CAUSE, 32'h00ff_f000, 32'h0);
+        read_expect(4'd0, SCHEDULE_CONTROL, 32'h31f, 32'h000);
+        note($sformatf("%0d active edges after a restart executed %0d slots with every deskew buffer empty", LOOKAHEAD + slots, slots));
+        startup_late_words();
+    endtask
+
+    // Pop every boundary stream in three slots running, and send the words one at a time after the cluster has frozen
+    task automatic startup_late_words();
+        int first_pop;
+        logic [31:0] cause;
+        first_pop = 8;
+        register_write(TOP, RUN_CONTROL, 32'd0);
+        register_write(TOP, STALL_ENABLE, 32'd0);
+        stall_in_request[0] = 1'b0;
+
+        // Send each popped head back out of its own edge
+        for (int slot = 0; slot <= first_pop + 4; slot++) register_write(ALL_TILES, slot[7:0], 32'd0);
+        for (int slot = first_pop; slot < first_pop + 3; slot++)
+            for (int tile = 0; tile < TILES; tile++) register_write(tile[3:0], slot[7:0], edge_entry(tile, 1'b1));
+        register_write(ALL_TILES, SCHEDULE_LAST, first_pop + 4);
+        register_write(ALL_TILES, SCHEDULE_CONTROL, 32'd1);
+        routes_clear();
+        expect_clear_all();
+        for (int stream = 0; stream < STREAMS; stream++) route_to[stream] = stream;
+        counts_clear();
+        register_write(TOP, RUN_CONTROL, 32'd1);
+        core_wait(40);
+
+        // The first pop enters the look-ahead window with no word anywhere, so every stream is short and the schedule stops two slots before it
+        read_expect(TOP, FREEZE_CAUSE, 32'hffff_ffff, 32'h00ff_f000);
+        read_expect(TOP, STATUS, 32'h1, 32'h1);
+        for (int tile = 0; tile < TILES; tile++) read_expect(tile[3:0], SCHEDULE_CONTROL, 32'h31f, first_pop - 2);
+
+        // Stay frozen until every stream holds all three words its pops need
+        for (int word = 1; word <= 3; word++) begin
+            for (int stream = 0; stream < STREAMS; stream++) force_edge[stream] = core_edge + 1;
+            core_wait(20);
+            for (int stream = 0; stream < STREAMS; stream++)
+                if (word < 3 && phase_count[stream] != 0)
+                    fail($sformatf("%s sent a word with %0d of the 3 words due in its deskew buffer", stream_name(stream), word));
+            if (word < 3) begin
+                register_read(TOP, FREEZE_CAUSE, cause);
+                if (cause != 32'h00ff_f000)
+                    fail($sformatf("FREEZE_CAUSE reads %h with %0d of 3 words in every deskew buffer, expected every shortfall", cause, word));
+            end
+        end
+        core_wait(20);
+        for (int stream = 0; stream < STREAMS; stream++)
+            if (phase_count[stream] != 3 || expect_left(stream) != 0)
+                fail($sformatf("%s sent %0d of the 3 late words back", stream_name(stream), phase_count[stream]));
+        check_clean_status("after the late words");
+        note("three late words on every stream: frozen until the third arrived, then all sent back with no underflow");
     endtask
 
     task automatic check_full_rate_outputs_pair(longint from_edge, longint to_edge);
@@ -1668,25 +1842,8 @@ module dfc_cluster_tb;
         register_write(TOP, RUN_CONTROL, 32'd1);
     endtask
 
-    task automatic test_loopback();
-        int long_lead;
-        int short_lead;
-        logic [31:0] status;
-        logic [31:0] cause;
-        long_lead = 16;
-        short_lead = 4;
-
-        note($sformatf("loop with a lead of %0d slots", long_lead));
-        loopback_start(long_lead);
-        core_wait(150);
-        open_window(200);
-        core_wait(200);
-        note($sformatf("loop carried %0d words west and %0d north in 200 cycles", window_outputs[8], window_outputs[0]));
-        if (window_outputs[0] != 200 || window_outputs[8] != 200 || window_inputs[0] != 200 || window_inputs[8] != 200)
-            fail("the loop did not reach one word per cycle");
-        check_clean_status("after the long lead");
-
-        // Start again with a lead shorter than the look-ahead window
+    // Clear the loop with a core reset before the next lead
+    task automatic loopback_reset();
         source_mode[0] = SOURCE_OFF;
         source_mode[8] = SOURCE_OFF;
         core_wait(10);
@@ -1694,6 +1851,51 @@ module dfc_cluster_tb;
         #40;
         core_reset_release();
         await_core_ready();
+    endtask
+
+    // Count the words that go round the loop in a window after it settles
+    task automatic loopback_measure(int lead, int window_cycles);
+        note($sformatf("loop with a lead of %0d slots", lead));
+        loopback_start(lead);
+        core_wait(150);
+        open_window(window_cycles);
+        core_wait(window_cycles);
+        note($sformatf("loop with a lead of %0d slots carried %0d words west and %0d north in %0d cycles",
+                       lead, window_outputs[8], window_outputs[0], window_cycles));
+    endtask
+
+    task automatic test_loopback();
+        int long_lead;
+        int full_rate_lead;
+        int short_lead;
+        logic [31:0] status;
+        logic [31:0] cause;
+        long_lead = 16;
+        short_lead = 4;
+
+        // The echo takes ECHO_DELAY slots, and the word must then reach deskew storage one slot ahead of the look-ahead window
+        full_rate_lead = ECHO_DELAY + LOOKAHEAD + 1;
+
+        loopback_measure(long_lead, 200);
+        if (window_outputs[0] != 200 || window_outputs[8] != 200 || window_inputs[0] != 200 || window_inputs[8] != 200)
+            fail("the loop did not reach one word per cycle");
+        check_clean_status("after the long lead");
+
+        // Reach full rate at the least lead, and fall short one slot below it
+        loopback_reset();
+        loopback_measure(full_rate_lead, 200);
+        if (window_outputs[0] != 200 || window_outputs[8] != 200 || window_inputs[0] != 200 || window_inputs[8] != 200)
+            fail($sformatf("the loop did not reach one word per cycle with a lead of %0d slots", full_rate_lead));
+        check_clean_status("after the full-rate lead");
+        loopback_reset();
+        loopback_measure(full_rate_lead - 1, 200);
+        if (window_outputs[8] >= 200 || window_outputs[8] < 100)
+            fail($sformatf("a lead of %0d slots carried %0d words in 200 cycles, expected fewer than 200 from frozen edges",
+                           full_rate_lead - 1, window_outputs[8]));
+        check_clean_status("after the lead one slot short");
+
+        // Start again with a lead shorter than the look-ahead window
+        loopback_reset();
         note($sformatf("loop with a lead of %0d slots", short_lead));
         loopback_start(short_lead);
         core_wait(150);
@@ -1816,7 +2018,7 @@ module dfc_cluster_tb;
 
         // Waiting for the next pop at slot 0, the schedule stops two slots short of it
         core_wait(40);
-        read_expect(4'd0, SCHEDULE_CONTROL, 32'h31f, 32'd30);
+        for (int tile = 0; tile < TILES; tile++) read_expect(tile[3:0], SCHEDULE_CONTROL, 32'h31f, 32'd30);
         check_clean_status("after the sparse stream");
     endtask
 
@@ -1827,6 +2029,81 @@ module dfc_cluster_tb;
             core_wait(1);
             waited++;
         end
+    endtask
+
+    // Hold the core reset low for exactly the least time, from a falling clk edge
+    task automatic core_reset_pulse();
+        rst_n = 1'b0;
+        core_fall = core_edge;
+        core_rise = NEVER;
+        clear_top_shadows();
+        fork
+            begin
+                #20.0;
+                rst_n = 1'b1;
+                core_rise = core_edge;
+            end
+        join_none
+    endtask
+
+    // Check one write that met a core reset, once the reset has ended
+    task automatic check_write_across_reset(int handle, logic [31:0] written, bit must_refuse, string when);
+        logic [3:0] status_code;
+        logic [31:0] data;
+        bit answered;
+        ring_await(handle, 100, answered);
+        status_code = pending_response[handle][51:48];
+        pending_state[handle] = REQUEST_FREE;
+        while (rst_n !== 1'b1) @(posedge clk);
+        await_core_ready();
+        register_read(4'd6, 8'h1c, data);
+        if (!answered)
+            fail($sformatf("write %s was never answered", when));
+        else if (must_refuse && status_code != NOT_READY)
+            fail($sformatf("write %s was answered with status %0d, expected NOT_READY", when, status_code));
+        else if (status_code == DONE && data != written)
+            fail($sformatf("write %s was answered DONE and not applied", when));
+        else if (status_code == NOT_READY && data == written)
+            fail($sformatf("write %s was answered NOT_READY and still applied", when));
+        else if (status_code != DONE && status_code != NOT_READY)
+            fail($sformatf("write %s was answered with status %0d", when, status_code));
+    endtask
+
+    // Meet writes with a core reset of the least length, from before the write enters the node to after it
+    task automatic core_reset_shortest();
+        int handle;
+        logic [31:0] written;
+        int cases;
+        cases = 0;
+
+        // Assert the reset at six phases of the ring clock, and let the write enter the node up to three ring cycles later
+        for (int phase = 0; phase < 6; phase++) begin
+            for (int delay = 0; delay < 4; delay++) begin
+                written = 32'h0200_0000 + 32'(16 * phase + delay);
+                @(posedge ring_clk);
+                repeat (phase + 1) @(negedge clk);
+                core_reset_pulse();
+                ring_wait_edges(delay);
+                ring_issue(ring_word(1'b1, 0, 4'd6, 8'h1c, written), handle);
+                pending_late_decision[handle] = 1'b1;
+                check_write_across_reset(handle, written, 1'b1,
+                                         $sformatf("entering the node %0d ring cycles into a 20 ns reset at phase %0d", delay, phase));
+                cases++;
+            end
+        end
+
+        // Then enter the write first and assert the reset at each core cycle after it
+        for (int delay = 0; delay < 14; delay++) begin
+            written = 32'h0300_0000 + 32'(delay);
+            ring_issue(ring_word(1'b1, 0, 4'd6, 8'h1c, written), handle);
+            pending_late_decision[handle] = 1'b1;
+            while (pending_state[handle] == REQUEST_QUEUED) @(posedge ring_clk);
+            repeat (delay + 1) @(negedge clk);
+            core_reset_pulse();
+            check_write_across_reset(handle, written, 1'b0, $sformatf("met by a 20 ns reset %0d cycles after entering the node", delay));
+            cases++;
+        end
+        note($sformatf("%0d writes met a core reset of the least length, each answered as the crossing rules allow", cases));
     endtask
 
     task automatic test_core_reset();
@@ -1953,6 +2230,7 @@ module dfc_cluster_tb;
             if (status_code == NOT_READY) refused_count++;
         end
         note($sformatf("writes met by a core reset: %0d done and applied, %0d not ready and not applied", applied_count, refused_count));
+        core_reset_shortest();
 
         // Enable every deskew while the schedules are idle, which must show no shortfall
         register_write(TOP, DESKEW_ENABLE, 32'hfff);
