@@ -6,11 +6,15 @@ dfc_tile,bench_macs_per_cycle,128
 dfc_tile,bench_port_words_per_cycle,1
 dfc_tile,bench_workload_end_ns,2367.04
 dfc_tile,bench_workload_start_ns,1401.4
-dfc_tile,cell_area_um2,4689.28
-dfc_tile,core_area_um2,9135.54
-dfc_tile,die_area_um2,9553.11
-dfc_tile,hold_slack_ns,-0.004335
+dfc_tile,cell_area_um2,4620.85
+dfc_tile,core_area_um2,8181.2
+dfc_tile,die_area_um2,8576.61
+dfc_tile,excepted_endpoints,0
+dfc_tile,exceptions,4
+dfc_tile,hold_slack_ns,0.008634
 dfc_tile,period_ns,0.943
-dfc_tile,power_mw,9.54246
-dfc_tile,setup_slack_ns,-0.003573
-dfc_tile,wire_length_um,142996
+dfc_tile,power_mw,7.72608
+dfc_tile,setup_slack_ns,0.013376
+dfc_tile,synth_cells,26176
+dfc_tile,timed_endpoints,20990
+dfc_tile,wire_length_um,134347

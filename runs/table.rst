@@ -196,3 +196,14 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - 
      - 
      - c6f1ef8
+   * - :doc:`tile_signoff_second`
+     - dfc_tile
+     - final, whole sign-off run, SIGNOFF PASS
+     - +13.4
+     - 0
+     - +8.6 (FF)
+     - 0 (global route)
+     - 0
+     - 4621
+     - 57%
+     - 085799d
