@@ -99,8 +99,11 @@ tile-views-write:
 # Check the placed tile against its floorplan and scan targets
 TILE_CHECK := CHECK_LEVEL=tile CHECK_CONFIG=$(TILE_CONFIG) CHECK_SIZE_RECORD=$(TILE_REPORTS)/tile_size.txt FLOW_HOME=$(FLOW_HOME)
 
+# FLOORPLAN_CHECK_STAGE names the database, the placed one by default
+FLOORPLAN_CHECK_STAGE ?= 3_place
+
 tile-check: tile-place
-	$(TILE_CHECK) CHECK_DB=$(TILE_RESULTS)/3_place.odb openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+	$(TILE_CHECK) CHECK_DB=$(TILE_RESULTS)/$(FLOORPLAN_CHECK_STAGE).odb openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 
 # Show that the check fails on a tile with a wrong outline, misaligned pins and no chains
 tile-check-bad:
@@ -152,10 +155,15 @@ cluster-cts: cluster-place
 	    flow/scripts/cluster_post_cts.tcl \
 	    -- $(CLUSTER_ORFS) do-cts
 
+# Skip the timing repair after global routing
+# On the first routed cluster it fixed 9,500 hold misses on scan links between clock branches at about 100
+# endpoints a minute, an hour and a half in all, so the tree stage's repair is the last before routing.
+CLUSTER_ROUTE_REPAIR ?= SKIP_INCREMENTAL_REPAIR=1
+
 cluster-route: cluster-cts
-	$(STAGE) $(CLUSTER_WORK) route cts $(CLUSTER_RESULTS)/5_route.odb \
+	FLOW_SETTINGS="$(FLOW_SETTINGS) $(CLUSTER_ROUTE_REPAIR)" $(STAGE) $(CLUSTER_WORK) route cts $(CLUSTER_RESULTS)/5_route.odb \
 	    flow/scripts/cluster_route.tcl \
-	    -- $(CLUSTER_ORFS) do-route
+	    -- $(CLUSTER_ORFS) $(CLUSTER_ROUTE_REPAIR) do-route
 
 # Merge the routed tile's layout into the cluster's GDS
 # Without a routed tile the stream is still written, with the tile as an empty cell.
@@ -185,7 +193,7 @@ final: tile-final cluster-final
 # Check the placed cluster against its floorplan and scan targets
 cluster-check: cluster-place
 	CHECK_LEVEL=cluster CHECK_CONFIG=$(CLUSTER_CONFIG) CHECK_SIZE_RECORD=$(CLUSTER_REPORTS)/cluster_size.txt FLOW_HOME=$(FLOW_HOME) \
-	    CHECK_DB=$(CLUSTER_RESULTS)/3_place.odb openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+	    CHECK_DB=$(CLUSTER_RESULTS)/$(FLOORPLAN_CHECK_STAGE).odb openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 
 # Placed layout pictures for the run records
 PICTURE_STAGE ?= 3_place
