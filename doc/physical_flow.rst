@@ -50,12 +50,20 @@ the stage's input files, the flow settings (thread count, excluded cells) and th
 pin script reruns the floorplan and what follows. To work on the cluster without rebuilding the tile after
 an RTL change, hold the tile's views with ``make -o tile-views cluster-place``.
 
+A cluster built in another work folder (``make cluster-place CLUSTER_WORK=build/NAME``) keeps its stamps
+in that folder, so a trial never touches the main build.
+
+The cluster's route stage skips the flow's timing repair after global routing (``CLUSTER_ROUTE_REPAIR``),
+because on the first routed cluster it repaired hold on scan links at about 100 endpoints a minute. The
+repair after the clock tree is then the last one before detailed routing.
+
 The flow runs at 8 threads (``NUM_CORES``), and its results repeat exactly only at the same thread count.
 
 Checks and reports
 ------------------
 
-``make tile-check`` and ``make cluster-check`` hold the placed databases to the floorplan and scan targets:
+``make tile-check`` and ``make cluster-check`` hold the placed databases (or the stage named by
+``FLOORPLAN_CHECK_STAGE``) to the floorplan and scan targets:
 planned utilization within one point of 57%, a square tile core, pin edges and layers, the alignment of
 facing tile pins, the tile placement and channels of the cluster, routing layers, and every scan chain from
 its input port to its output port. ``make tile-check-bad`` runs the same check on a small broken tile
@@ -163,6 +171,68 @@ The chain list ``scan_chains.txt`` in the results gives each chain's length and 
 each flop in shift order (``flop CHAIN POSITION INSTANCE``). Every ``SDFH`` inverts, so a chain of odd length
 returns the complement of what is shifted in. In the cluster the list gives the top's own segment of each
 chain, which follows the two tile chains that the RTL runs it through.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-shift-tile`` and ``make scan-shift-cluster`` shift a random pattern through every chain of a
+gate-level netlist in Icarus, with the kit's cell models, and compare each scan output with the pattern
+delayed by the chain's length and inverted when the chain inverts. Every clock port runs at the shift clock
+of 10 ns, ``scan_en`` and ``test_mode`` are held at 1, and in the cluster both resets are held inactive. The
+cluster netlist is simulated with the tile netlist as the model of all eight tiles, so every flop of every
+chain is shifted through. Low-Vt cells are simulated with the RVT models, because the kit ships no others.
+
+Both targets write their netlists afresh from the databases that you name, and read each chain list from
+the results folder of its database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Used by
+   * - ``TILE_SCAN_ODB``
+     - the tile's ``3_place.odb``
+     - both targets, as the tile netlist and its chain list
+   * - ``CLUSTER_SCAN_ODB``
+     - the cluster's ``3_place.odb``
+     - ``scan-shift-cluster``
+   * - ``SCAN_DIR``
+     - ``build/scan``
+     - netlists, benches and logs
+
+``make signoff`` passes the ``6_final`` databases of both levels. The cluster's list holds only the top's
+segments, so the script builds each cluster chain from the RTL's wiring and writes the result to
+``chains.txt`` beside the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster chain
+     - Clock
+     - Path from ``scan_in[N]`` to ``scan_out[N]``
+   * - N = 0 to 15
+     - ``clk``
+     - tile N/2 (``u_tile_r0_c0`` to ``u_tile_r1_c3`` in row order), tile chain 2(N mod 2), tile chain
+       2(N mod 2) + 1, then top segment N
+   * - 16
+     - ``ring_clk``
+     - top segment 16 only
+
+A chain's length is the sum of its parts, and it inverts when that sum is odd.
+
+Only the first bits of each pattern reach the scan output within the run (65 bits on the longest chain), and
+every flop of the chain shifts all of them. The rest of the pattern repeats the last of these bits, so the
+flops behind the random block hold still and the functional logic that they drive stays quiet. This keeps
+the cluster run near 12 minutes where a fully random pattern was projected at about 50.
+
+The simulation has no cell delays, so a flop deep in a clock tree sees its edge a few delta cycles after a
+shallow one and can take its neighbor's new value in the same edge. To avoid this race, the script delays
+every scan flop output by 1 ps in its copy of the netlist.
+
+``make scan-shift-tile-selftest`` flips the parity of every tile chain, and ``make
+scan-shift-cluster-selftest`` lengthens top segment 0 by one flop and flips the parity of segment 16. Each
+passes only when the simulation fails and names the altered chains.
 
 Hand-off views
 --------------
