@@ -223,16 +223,16 @@ A chain's length is the sum of its parts, and it inverts when that sum is odd.
 
 Only the first bits of each pattern reach the scan output within the run (65 bits on the longest chain), and
 every flop of the chain shifts all of them. The rest of the pattern repeats the last of these bits, so the
-flops behind the random block hold still and the functional logic that they drive stays quiet. This keeps
-the cluster run near 12 minutes where a fully random pattern was projected at about 50.
+flops behind the random block hold still and the functional logic that they drive stays quiet. A cluster run
+then takes about 12 minutes and 5 GB, where a fully random pattern was projected at about 50 minutes.
 
 The simulation has no cell delays, so a flop deep in a clock tree sees its edge a few delta cycles after a
 shallow one and can take its neighbor's new value in the same edge. To avoid this race, the script delays
 every scan flop output by 1 ps in its copy of the netlist.
 
-``make scan-shift-tile-selftest`` flips the parity of every tile chain, and ``make
-scan-shift-cluster-selftest`` lengthens top segment 0 by one flop and flips the parity of segment 16. Each
-passes only when the simulation fails and names the altered chains.
+``make scan-shift-tile-selftest`` flips the parity of every tile chain and passes only when the simulation
+fails. ``make scan-shift-cluster-selftest`` lengthens top segment 0 by one flop and flips the parity of
+segment 16, and passes only when the simulation fails on both of these chains.
 
 Hand-off views
 --------------

@@ -12,35 +12,68 @@ fourstate-selftest:
 model-test:
 	python3 model/test_model.py
 
-# Scan shift through every tile chain, on the placed or final database
+# Scan shift through every chain, on the placed or final databases
+# Each chain list is read from beside its database.
+SCAN_DIR ?= build/scan
 TILE_SCAN_ODB ?= $(TILE_RESULTS)/3_place.odb
+CLUSTER_SCAN_ODB ?= $(CLUSTER_RESULTS)/3_place.odb
+TILE_SCAN_CHAINS = $(dir $(TILE_SCAN_ODB))scan_chains.txt
+CLUSTER_SCAN_CHAINS = $(dir $(CLUSTER_SCAN_ODB))scan_chains.txt
+SCAN_TILE = python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/dfc_tile.v --top dfc_tile
+SCAN_CLUSTER = python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/dfc_cluster.v --extra $(SCAN_DIR)/dfc_tile.v \
+    --top dfc_cluster --tile-chains $(TILE_SCAN_CHAINS) --clocks clk ring_clk --hold rst_n=1 ring_rst_n=1
 
-.PHONY: scan-shift-tile scan-shift-tile-selftest
+.PHONY: scan-netlist-tile scan-netlist-cluster scan-shift-tile scan-shift-tile-selftest
+.PHONY: scan-shift-cluster scan-shift-cluster-selftest
 
-build/scan/dfc_tile.v: $(TILE_SCAN_ODB)
-	mkdir -p build/scan
-	ODB=$< NETLIST=$@ openroad -no_splash -exit scripts/write_netlist.tcl > build/scan/write_netlist.log
+# Write the netlists on every run
+# A database of another stage or build can be older than the last netlist, so a file rule would keep a stale one.
+scan-netlist-tile:
+	mkdir -p $(SCAN_DIR)
+	ODB=$(TILE_SCAN_ODB) NETLIST=$(SCAN_DIR)/dfc_tile.v openroad -no_splash -exit scripts/write_netlist.tcl > $(SCAN_DIR)/dfc_tile_netlist.log
+	test -s $(SCAN_DIR)/dfc_tile.v
 
-scan-shift-tile: build/scan/dfc_tile.v
-	python3 scripts/scan_shift.py --netlist $< --top dfc_tile --chains $(TILE_RESULTS)/scan_chains.txt --out build/scan/tile
+scan-netlist-cluster:
+	mkdir -p $(SCAN_DIR)
+	ODB=$(CLUSTER_SCAN_ODB) NETLIST=$(SCAN_DIR)/dfc_cluster.v openroad -no_splash -exit scripts/write_netlist.tcl > $(SCAN_DIR)/dfc_cluster_netlist.log
+	test -s $(SCAN_DIR)/dfc_cluster.v
+
+scan-shift-tile: scan-netlist-tile
+	$(SCAN_TILE) --chains $(TILE_SCAN_CHAINS) --out $(SCAN_DIR)/tile
 
 # Show that a wrong chain parity is caught
-scan-shift-tile-selftest: build/scan/dfc_tile.v
-	sed 's/inverting 0/inverting 2/; s/inverting 1/inverting 0/; s/inverting 2/inverting 1/' $(TILE_RESULTS)/scan_chains.txt > build/scan/chains_flipped.txt
-	! python3 scripts/scan_shift.py --netlist $< --top dfc_tile --chains build/scan/chains_flipped.txt --out build/scan/tile_flipped
+scan-shift-tile-selftest: scan-netlist-tile
+	sed 's/inverting 0/inverting 2/; s/inverting 1/inverting 0/; s/inverting 2/inverting 1/' $(TILE_SCAN_CHAINS) > $(SCAN_DIR)/tile_chains_flipped.txt
+	! $(SCAN_TILE) --chains $(SCAN_DIR)/tile_chains_flipped.txt --out $(SCAN_DIR)/tile_flipped
+	grep -q "^scan_shift: FAIL" $(SCAN_DIR)/tile_flipped/run.log
+
+# Shift the cluster netlist with the tile netlist as the model of its eight tiles
+scan-shift-cluster: scan-netlist-tile scan-netlist-cluster
+	$(SCAN_CLUSTER) --segments $(CLUSTER_SCAN_CHAINS) --out $(SCAN_DIR)/cluster
+
+# Show that a chain one flop too long and a chain of the wrong parity are both caught
+scan-shift-cluster-selftest: scan-netlist-tile scan-netlist-cluster
+	awk '$$1 == "segment" && $$2 == 0 { $$6 += 1 } $$1 == "segment" && $$2 == 16 { $$8 = 1 - $$8 } { print }' \
+	    $(CLUSTER_SCAN_CHAINS) > $(SCAN_DIR)/cluster_segments_wrong.txt
+	! $(SCAN_CLUSTER) --segments $(SCAN_DIR)/cluster_segments_wrong.txt --out $(SCAN_DIR)/cluster_wrong
+	grep -q "^scan_shift: chain 0 .* FAILED" $(SCAN_DIR)/cluster_wrong/run.log
+	grep -q "^scan_shift: chain 16 .* FAILED" $(SCAN_DIR)/cluster_wrong/run.log
 
 # Whole sign-off: both levels to GDS, the command at each level, then the project's own checks
 # Each step runs even when an earlier one fails, and the target fails if any did.
+# The sign-off runs stand on lines of their own, so that make -n prints them without running them.
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) cluster-tile-views
 	$(MAKE) cluster-final
-	status=0; \
-	signoff run signoff/dfc_tile.toml --out build/signoff/dfc_tile || status=1; \
-	signoff run signoff/dfc_cluster.toml --out build/signoff/dfc_cluster || status=1; \
-	for check in fourstate scan-shift-tile tile-check cluster-check flat-timing power-ratio ir-map; do \
+	mkdir -p build/signoff
+	rm -f build/signoff/failed
+	signoff run signoff/dfc_tile.toml --out build/signoff/dfc_tile || touch build/signoff/failed
+	signoff run signoff/dfc_cluster.toml --out build/signoff/dfc_cluster || touch build/signoff/failed
+	for check in fourstate scan-shift-tile scan-shift-cluster tile-check cluster-check flat-timing power-ratio ir-map; do \
 	    echo "signoff: $$check"; \
-	    $(MAKE) $$check CHECK_STAGE=6_final TILE_SCAN_ODB=$(TILE_RESULTS)/6_final.odb || status=1; \
-	done; \
-	exit $$status
+	    $(MAKE) $$check CHECK_STAGE=6_final FLOORPLAN_CHECK_STAGE=6_final TILE_SCAN_ODB=$(TILE_RESULTS)/6_final.odb \
+	        CLUSTER_SCAN_ODB=$(CLUSTER_RESULTS)/6_final.odb || touch build/signoff/failed; \
+	done
+	test ! -e build/signoff/failed
