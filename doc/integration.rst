@@ -12,7 +12,7 @@ derivations behind the numbers below are in the Kumquat-DFC specification.
 Placing the cluster
 -------------------
 
-The outline is 450.684 x 233.820 µm, as built with the routed tile. The LEF
+The outline is 430.002 x 228.690 µm, as built with the signed-off tile. The LEF
 view of the cluster is the reference. Place each cluster in R0, because the pin order and the rail of each
 bump assume it.
 
@@ -31,25 +31,23 @@ Bumps
 The cluster expects a bump at every point of a 50 µm lattice that starts
 25 µm in from its lower-left corner, with VDD and VSS alternating in both
 directions and VDD at (25, 25) µm, wherever a 20 µm pad fits inside the
-outline. With the outline above that is 9 columns and 4 rows, 18 bumps per
+outline. With the outline above that is 8 columns and 4 rows, 16 bumps per
 rail. Coordinates are from the cluster's lower-left corner.
 
-========= ===== ===== ====== ====== ====== ====== ====== ====== ======
-y \\ x    25    75    125    175    225    275    325    375    425
-========= ===== ===== ====== ====== ====== ====== ====== ====== ======
-175       VSS   VDD   VSS    VDD    VSS    VDD    VSS    VDD    VSS
-125       VDD   VSS   VDD    VSS    VDD    VSS    VDD    VSS    VDD
-75        VSS   VDD   VSS    VDD    VSS    VDD    VSS    VDD    VSS
-25        VDD   VSS   VDD    VSS    VDD    VSS    VDD    VSS    VDD
-========= ===== ===== ====== ====== ====== ====== ====== ====== ======
+========= ===== ===== ====== ====== ====== ====== ====== ======
+y \\ x    25    75    125    175    225    275    325    375
+========= ===== ===== ====== ====== ====== ====== ====== ======
+175       VSS   VDD   VSS    VDD    VSS    VDD    VSS    VDD
+125       VDD   VSS   VDD    VSS    VDD    VSS    VDD    VSS
+75        VSS   VDD   VSS    VDD    VSS    VDD    VSS    VDD
+25        VDD   VSS   VDD    VSS    VDD    VSS    VDD    VSS
+========= ===== ===== ====== ====== ====== ====== ====== ======
 
 Because the outline is not a multiple of the bump pitch, neighboring clusters
 do not continue one regular lattice. When two clusters abut, the bumps across
-the seam are 50.7 µm apart in x (450.684 + 25 - 425) and 83.8 µm apart in y
-(233.820 + 25 - 175), which keeps the 50 µm minimum. With 9 columns the rails
-do not alternate across an east-west seam: the bump at x = 425 and the
-neighbor's bump at x = 25 are both VDD in rows 25 and 125. The package must
-allow for that, or the outline must grow to a whole number of pitches.
+the seam are 80.0 µm apart in x (430.002 + 25 - 375) and 78.7 µm apart in y
+(228.690 + 25 - 175), which keeps the 50 µm minimum. The lattice has an even
+number of columns and of rows, so the rails alternate across both seams.
 The cluster's IR analysis takes these bumps as its only sources
 and allows 1.8% of the supply from the bumps to the tile pins. The drop above
 the bumps belongs to the package.

@@ -396,13 +396,11 @@ synthesized area, rounds it up to whole rows and adds a margin of about 1 µm
 round it. The tile outline is therefore taken from its LEF view, and the
 cluster outline below moves with it.
 
-As built, the tile synthesized to 31,037 cells (25,944 logic cells, 5,052
-flops and 41 clock gates) and 3,999 µm², because the staging FIFO flops were
-kept off inferred clock gates while their enables still came from the input
-ports. The same rule gives a core of 95.58 µm and a die of 97.74 µm, and the
-routed tile sits at 51.7% utilization. The FIFO enables now come from
-registers, so the FIFO flops can return to inferred gates, which saves about
-4,800 cells and brings the tile back to the planned size.
+As built from the frozen RTL, the tile synthesizes to 26,176 cells (21,047
+logic cells, 5,052 flops and 77 clock gates) and 3,579 µm², with every
+staging FIFO entry behind an inferred clock gate. The same rule gives a core
+of 90.45 µm and a die of 92.61 µm, and the routed tile sits at 56.9%
+utilization.
 
 Each neighbor port group holds 132 pins (65 in, 65 out and two stall
 returns) and sits centered on its own edge, north and south on M5 and east and
@@ -428,18 +426,19 @@ west and east edges:
 
    height = 2 x 88 + 10 + 2 x 15 = 216 µm
 
-As built, the west and east bands are 15 µm too, because each of those edges
+As built, the west and east bands are 15.12 µm, because each of those edges
 holds two deskew buffers of about 1,100 flops, which did not fit in 10 µm
-beside their tiles. With the 97.74 µm tile and the tiles stepped on the
-cluster's track grid, the outline is 450.684 x 233.820 µm and the channels
-are 9.83 µm and 8.10 µm.
+beside their tiles, and the north and south bands are 17.28 µm, so that four
+deskew buffers at half density and the control block fit side by side. With
+the 92.61 µm tile and the tiles stepped on the cluster's track grid, the
+outline is 430.002 x 228.690 µm and the channels are 9.77 µm and 8.91 µm.
 
-======================================== ======================== ==========
-Tiles                                    x of lower-left corner   y
-======================================== ======================== ==========
-``u_tile_r0_c0`` to ``u_tile_r0_c3``     10, 108, 206, 304 µm     113 µm
-``u_tile_r1_c0`` to ``u_tile_r1_c3``     10, 108, 206, 304 µm     15 µm
-======================================== ======================== ==========
+======================================== ================================== ==========
+Tiles                                    x of lower-left corner             y
+======================================== ================================== ==========
+``u_tile_r0_c0`` to ``u_tile_r0_c3``     15.12, 117.50, 219.89, 322.27 µm   118.80 µm
+``u_tile_r1_c0`` to ``u_tile_r1_c3``     15.12, 117.50, 219.89, 322.27 µm   17.28 µm
+======================================== ================================== ==========
 
 Each deskew buffer and its valid gating sit in the band next to its own
 tile's port group, with the cluster's operand and stall pins for that stream
