@@ -10,20 +10,22 @@ register ring node on its own clock, and the root clock-gate control.
 ![Cluster after its clock tree](runs/dfc_cluster_4_cts.png)
 
 The cluster at full size after its clock tree: eight tiles (grey) and the top's deskew buffers in the band
-around them, one colour per buffer (run record `runs/cluster_route_first.rst`).
+around them, one colour per buffer (run record `runs/cluster_route_second.rst`).
 
 ## Status
 
 The design is not signed off. The tile (`dfc_tile`) is signed off: rebuilt from the frozen RTL, its whole
 `signoff run` ends SIGNOFF PASS with 26 checks passed (run record `runs/tile_signoff_second.rst`). The
-cluster (`dfc_cluster`) is CLUSTER_STATUS. RTL freeze is declared at commit `51d9797`, with one later fix of
+cluster (`dfc_cluster`) is placed and its clock tree built on the signed-off tile, and global routing ends with
+no overflow; its detailed routing and its first whole sign-off run are the open work (run record
+`runs/cluster_route_second.rst`). RTL freeze is declared at commit `51d9797`, with one later fix of
 a failing bench run in the ring crossing (`842d653`). Every open item stands in `signoff/pending` with its
 figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +13.4 ps, hold +8.6 ps at FF, extracted | `runs/tile_signoff_second.rst` |
-| Core clock, cluster | 943 ps | CLUSTER_TIMING | CLUSTER_RUN |
+| Core clock, cluster | 943 ps | setup -73.6 ps, hold -147.5 ps at FF after the clock tree (placement parasitics) | `runs/cluster_route_second.rst` |
 | Throughput | 8 x LANES = 128 MACs per cycle, 1 word per port per cycle | 128 MACs per cycle, 1.0 word per port per cycle | bench run `test=workload` |
 | Freeze latency | at most 5 cycles | 2 edges after a boundary stall, asserted | bench run `test=edge_stall` |
 | Hop latency | at most 4 cycles | 2 in the cluster, 4 across an edge, asserted | bench run `test=hop_latency` |
@@ -39,7 +41,7 @@ figure.
 | Coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | cluster bench with coverage |
 | Mutants | 26 of 30 and 14 of 20 | tile run: 26 of 30 and 19 of 20; seeds 1 to 3: at least 28 of 30 and 19 of 20 | tile sign-off run, cluster runs with `--seed` |
 
-Figures above come from commit `FIGURE_COMMIT` and the runs named beside them.
+Figures above come from commit `c2a6aca` and the runs named beside them.
 
 ## Building
 
