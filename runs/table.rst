@@ -207,3 +207,25 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - 4621
      - 57%
      - 085799d
+   * - :doc:`cluster_route_second`
+     - dfc_cluster
+     - clock tree, enable and reset taps by bisection
+     - -73.6
+     - -8643
+     - -147.5
+     - 
+     - not routed
+     - 35111 cells at synthesis
+     - 40.3% of the bands
+     - 2264c9d
+   * - :doc:`cluster_route_second`
+     - dfc_cluster
+     - global route (repair after it stopped, then skipped)
+     - -54.7 (in repair)
+     - -2635
+     - -91.0
+     - 0 (global route)
+     - 
+     - 
+     - 
+     - 2264c9d
