@@ -71,9 +71,42 @@ stage was run again from the tree's database.
 Detailed routing
 ----------------
 
-The router's first pass took 43 minutes at 8 threads and ended with 26,536 violations, against 8,027 on the
-tile, and its later passes were still running when this record was written.
+The router's passes at 8 threads:
 
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations at its end
+     - Time
+   * - 0
+     - 26,536
+     - 43 min
+   * - 1
+     - 4,661
+     - 58 min
+
+Later passes were still running when this record was written, so there is no routed cluster, no
+extracted timing and no whole sign-off run of dfc_cluster in this record.
+
+Scan order and hold
+-------------------
+
+Most of the hold misses that the tree's repair left are scan links between flops on different clock
+branches, which sign-off's shift mode will see too. A probe on the tree's database (a scratch session,
+nothing written back) reordered each top segment so that the flops of one clock leaf net follow each
+other, with the same flops in each segment and so the same length and parity:
+
+.. code-block:: text
+
+   restitch before: hold wns -110.2 tns -34477.9, SI pins failing 2302
+   restitch: 12354 of 13715 scan inputs moved
+   restitch after: hold wns -336.7 tns -12974.1, SI pins failing 683
+
+The order by clock leaf takes 70% of the failing scan inputs away. The worse worst case is a link from one
+of the two early-tapped registers into another branch, so those two registers belong at a chain's end or
+outside the chains. Stitching the top's segments again after the tree, in this order, is the next change
+to the cluster flow.
 
 .. image:: dfc_cluster_4_cts.png
    :width: 100%
