@@ -36,7 +36,7 @@ figure.
 | Routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile routed on M2 to M6 | tile sign-off run |
 | Static IR drop | 3% per rail at 1.25 x peak, split 0.6% tile and 1.8% top at peak | tile passes sign-off at peak; top 2.24% VDD at 1.25 x peak (placed estimate of the new grid) | tile sign-off run, `runs/ir_grid_top.rst` |
 | Idle power | at most 15% of full load | 2.0% (placed estimate) | `runs/power_ratio_placed.rst` |
-| SLVT share | at most 35% of cells at each level | tile 8.4% routed | floorplan check of the routed tile |
+| SLVT share | at most 35% of cells at each level | tile 8.4% routed, cluster 13.3% placed | floorplan checks of the routed tile and the placed cluster |
 | Power, tile | | 7.73 mW at the workload (TT) | tile sign-off run |
 | Coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | cluster bench with coverage |
 | Mutants | 26 of 30 and 14 of 20 | tile run: 26 of 30 and 19 of 20; seeds 1 to 3: at least 28 of 30 and 19 of 20 | tile sign-off run, cluster runs with `--seed` |
