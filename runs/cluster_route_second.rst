@@ -85,6 +85,9 @@ The router's passes at 8 threads:
    * - 1
      - 4,661
      - 58 min
+   * - 2
+     - 3,297
+     - 42 min
 
 Later passes were still running when this record was written, so there is no routed cluster, no
 extracted timing and no whole sign-off run of dfc_cluster in this record.
