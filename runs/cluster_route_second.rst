@@ -88,9 +88,22 @@ The router's passes at 8 threads:
    * - 2
      - 3,297
      - 42 min
+   * - 3
+     - 156
+     - 25 min
+   * - 4
+     - 20
+     - 7 min
+   * - 5 and 6
+     - 3
+     - 
+   * - 7
+     - 0
+     - 3 min
 
-Later passes were still running when this record was written, so there is no routed cluster, no
-extracted timing and no whole sign-off run of dfc_cluster in this record.
+Detailed routing took 2 h 58 min in all and ended with no violation and 575,585 um of wire, against about
+40 minutes for the tile. The first two passes held most of it, on a design whose global route used a fifth of
+the resources, so the slow start is not congestion alone.
 
 Scan order and hold
 -------------------
@@ -111,8 +124,24 @@ of the two early-tapped registers into another branch, so those two registers be
 outside the chains. Stitching the top's segments again after the tree, in this order, is the next change
 to the cluster flow.
 
+``make cluster-timing CLUSTER_REPORT_STAGE=6_final`` reads the extracted parasitics (one SPEF for both
+corners):
+
+.. code-block:: text
+
+   6_final slow setup_wns -109.6 ps setup_tns -11105.7 ps hold_wns -148.7 ps
+   6_final fast setup_wns 60.4 ps setup_tns 0.0 ps hold_wns -106.6 ps
+
+Sign-off's reading is in :doc:`cluster_signoff_first`.
+
 .. image:: dfc_cluster_4_cts.png
    :width: 100%
 
 The cluster after its clock tree: the eight tiles in dark grey, one colour for each deskew buffer in the
-bands, and the control block above the centre channel.
+bands, and the control block above the centre channel. Routing moved no cell.
+
+.. image:: dfc_cluster_6_final_routing.png
+   :width: 100%
+
+The routed cluster, from the flow's final report: signal routing in the bands and channels and over the
+tiles' edges.

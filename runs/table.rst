@@ -229,3 +229,25 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - 
      - 
      - 2264c9d
+   * - :doc:`cluster_route_second`
+     - dfc_cluster
+     - final, extracted (route stage without repair)
+     - -109.6
+     - -11106
+     - -148.7
+     - 0 (global route)
+     - 0 (router)
+     - 10173 (top cells)
+     - 
+     - e0d40d9
+   * - :doc:`cluster_signoff_first`
+     - dfc_cluster
+     - final, whole sign-off run
+     - -100.7
+     - -29360
+     - -148.7 (SS)
+     - 0 (global route)
+     - 0 (router)
+     - 10173 (top cells)
+     - 
+     - e0d40d9

@@ -141,7 +141,7 @@ def main():
     parser.add_argument("--levels", nargs="+", default=list(LEVELS))
     parser.add_argument("--tile-powers", help="tile powers at the workload, in place of the power run's")
     parser.add_argument("--cluster-work", default="build/dfc_cluster", help="the cluster's flow work folder")
-    parser.add_argument("--tile-views", default="build/dfc_tile/views", help="the tile views that the cluster read")
+    parser.add_argument("--tile-views", default="build/cluster_tile_views", help="the tile views that the cluster read")
     arguments = parser.parse_args()
     power = pathlib.Path(arguments.power)
     vcd = power / "workload.vcd"

@@ -156,6 +156,7 @@ def main():
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--jobs", type=int, default=3, help="OpenROAD sessions at a time")
     parser.add_argument("--dumps", nargs=2, metavar=("WORKLOAD", "IDLE"), help="activity dumps to use in place of simulation")
+    parser.add_argument("--tile-views", default="build/cluster_tile_views", help="the tile views that the cluster read")
     arguments = parser.parse_args()
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -190,7 +191,7 @@ def main():
                                POWER_RESULT=str(out / f"{run_name}_{level}.txt"),
                                POWER_SPEF=str(spef) if spef.exists() else "",
                                POWER_RC_SCRIPT=f"flow/scripts/{level.removeprefix('dfc_')}_rc.tcl",
-                               POWER_TILE_LIBERTY="build/dfc_tile/views/dfc_tile_typical.lib")
+                               POWER_TILE_LIBERTY=f"{arguments.tile_views}/dfc_tile_typical.lib")
             jobs.append((run_name, level, environment))
     print(f"power_ratio: computing power in {len(jobs)} OpenROAD sessions")
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:

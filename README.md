@@ -7,25 +7,25 @@ a 5 x 5 crossbar in every cycle, and a row of 16 INT8 multiply-accumulate lanes.
 tree that freezes the whole wavefront, twelve deskew buffers for the streams from neighbor clusters, a
 register ring node on its own clock, and the root clock-gate control.
 
-![Cluster after its clock tree](runs/dfc_cluster_4_cts.png)
+![Routed cluster](runs/dfc_cluster_6_final_routing.png)
 
-The cluster at full size after its clock tree: eight tiles (grey) and the top's deskew buffers in the band
-around them, one colour per buffer (run record `runs/cluster_route_second.rst`).
+The routed cluster at full size: eight tiles with the top's deskew buffers, stall groups and control block in
+the bands around them (run record `runs/cluster_route_second.rst`).
 
 ## Status
 
 The design is not signed off. The tile (`dfc_tile`) is signed off: rebuilt from the frozen RTL, its whole
 `signoff run` ends SIGNOFF PASS with 26 checks passed (run record `runs/tile_signoff_second.rst`). The
-cluster (`dfc_cluster`) is placed and its clock tree built on the signed-off tile, and global routing ends with
-no overflow; its detailed routing and its first whole sign-off run are the open work (run record
-`runs/cluster_route_second.rst`). RTL freeze is declared at commit `51d9797`, with one later fix of
-a failing bench run in the ring crossing (`842d653`). Every open item stands in `signoff/pending` with its
-figure.
+cluster (`dfc_cluster`) is routed at full size with no router violation on the signed-off tile, and its first
+whole `signoff run` passes crossings, equivalence, RTL match, LVS, routing, bench, gate-level runs and power,
+and fails on timing, slew and clock skew (run record `runs/cluster_signoff_first.rst`). RTL freeze is declared
+at commit `51d9797`, with one later fix of a failing bench run in the ring crossing (`842d653`). Every open
+item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +13.4 ps, hold +8.6 ps at FF, extracted | `runs/tile_signoff_second.rst` |
-| Core clock, cluster | 943 ps | setup -73.6 ps, hold -147.5 ps at FF after the clock tree (placement parasitics) | `runs/cluster_route_second.rst` |
+| Core clock, cluster | 943 ps | setup -100.7 ps (1,775 endpoints), hold -148.7 ps (scan links between clock branches), extracted | `runs/cluster_signoff_first.rst` |
 | Throughput | 8 x LANES = 128 MACs per cycle, 1 word per port per cycle | 128 MACs per cycle, 1.0 word per port per cycle | bench run `test=workload` |
 | Freeze latency | at most 5 cycles | 2 edges after a boundary stall, asserted | bench run `test=edge_stall` |
 | Hop latency | at most 4 cycles | 2 in the cluster, 4 across an edge, asserted | bench run `test=hop_latency` |
@@ -33,15 +33,15 @@ figure.
 | Tile cells | about 24,000 at 16 lanes | 26,176 | tile synthesis |
 | Top cells | about 22,000 (plan) | 35,111 | cluster synthesis |
 | Channels | at most 10 um | 9.77 and 8.91 um | cluster floorplan |
-| Routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile routed on M2 to M6 | tile sign-off run |
-| Static IR drop | 3% per rail at 1.25 x peak, split 0.6% tile and 1.8% top at peak | tile passes sign-off at peak; top 2.24% VDD at 1.25 x peak (placed estimate of the new grid) | tile sign-off run, `runs/ir_grid_top.rst` |
-| Idle power | at most 15% of full load | 2.0% (placed estimate) | `runs/power_ratio_placed.rst` |
-| SLVT share | at most 35% of cells at each level | tile 8.4% routed, cluster 13.3% placed | floorplan checks of the routed tile and the placed cluster |
+| Routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile routed on M2 to M6, cluster on M2 to M7 with M8 and M9 power, 0 router violations | sign-off runs |
+| Static IR drop | 3% per rail at 1.25 x peak, split 0.6% tile and 1.8% top at peak | tile passes sign-off at peak; own maps at 1.25 x peak: tile 0.77%, top 3.64% VDD and 4.41% VSS (fail) | `runs/cluster_signoff_first.rst` |
+| Idle power | at most 15% of full load | 7.58% (11.24 mW against 148.37 mW, routed) | `runs/cluster_signoff_first.rst` |
+| SLVT share | at most 35% of cells at each level | tile 8.4%, cluster 10.3%, routed | floorplan checks of the routed databases |
 | Power, tile | | 7.73 mW at the workload (TT) | tile sign-off run |
 | Coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | cluster bench with coverage |
 | Mutants | 26 of 30 and 14 of 20 | tile run: 26 of 30 and 19 of 20; seeds 1 to 3: at least 28 of 30 and 19 of 20 | tile sign-off run, cluster runs with `--seed` |
 
-Figures above come from commit `c2a6aca` and the runs named beside them.
+Figures above come from commit `e0d40d9` and the runs named beside them.
 
 ## Building
 
