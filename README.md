@@ -18,7 +18,8 @@ The design is not signed off. The tile (`dfc_tile`) is signed off: rebuilt from 
 `signoff run` ends SIGNOFF PASS with 26 checks passed (run record `runs/tile_signoff_second.rst`). The
 cluster (`dfc_cluster`) is routed at full size with no router violation on the signed-off tile, and its first
 whole `signoff run` passes crossings, equivalence, RTL match, LVS, routing, bench, gate-level runs and power,
-and fails on timing, slew and clock skew (run record `runs/cluster_signoff_first.rst`). RTL freeze is declared
+and ends SIGNOFF FAIL on timing, slew and clock skew, with its drop check unable to run because the bump
+feed points lie off the drawn M9 straps (run record `runs/cluster_signoff_first.rst`). RTL freeze is declared
 at commit `51d9797`, with one later fix of a failing bench run in the ring crossing (`842d653`). Every open
 item stands in `signoff/pending` with its figure.
 
