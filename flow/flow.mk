@@ -173,8 +173,8 @@ cluster-final: cluster-route
 	    -- $(CLUSTER_ORFS) $(CLUSTER_GDS_SETTINGS) do-finish do-gds
 
 # Timing ECO on the routed cluster
-# The ECO splits slow clock leaves and repairs slew, setup and hold on the tree stage's scan order, then routes
-# only the nets that changed.
+# The ECO balances the clock tree again and repairs slew, setup and hold on the routed cluster's extraction, on
+# the tree stage's scan order, then routes the whole cluster again from a new global route.
 CLUSTER_ECO_WORK := build/dfc_cluster_eco
 CLUSTER_ECO_ORFS = $(CLUSTER_ORFS) LOG_DIR=$(abspath $(CLUSTER_ECO_WORK)) REPORTS_DIR=$(abspath $(CLUSTER_ECO_WORK))
 CLUSTER_ECO_SETTINGS = ECO_SOURCE=6_final ECO_NAME=7_eco ECO_SDC=constraints/dfc_cluster_func.sdc \

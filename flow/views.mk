@@ -1,6 +1,7 @@
 # Hand-off views of both levels
 
-# Each level's views come from its routed database (6_final) into a folder of its own. The step is stamped like a
+# Each level's views come from its signed-off database into a folder of its own: the tile's routed database
+# (6_final) and the cluster's ECO (7_eco; CLUSTER_VIEW_STAGE=6_final takes the routed cluster). The step is stamped like a
 # stage, so it runs again only when the final stage, its scripts or the constraints change.
 VIEWS ?= build/views
 VIEWS_TILE = $(VIEWS)/dfc_tile
@@ -52,8 +53,11 @@ CLUSTER_VIEW_INPUTS = flow/scripts/cluster_views.tcl flow/scripts/cluster_rc.tcl
     $(foreach corner,slow typical fast,$(CLUSTER_TILE_VIEWS)/dfc_tile_$(corner).lib)
 CLUSTER_VIEW_HEADER := Generated file, written by make views from the routed dfc_cluster. Do not edit.
 
-views-cluster: cluster-final
-	$(STAGE) $(CLUSTER_WORK) handoff final $(VIEWS_CLUSTER)/dfc_cluster_shift.sdc $(CLUSTER_VIEW_INPUTS) \
+CLUSTER_VIEW_STAGE ?= 7_eco
+CLUSTER_VIEW_UPSTREAM = $(if $(filter 7_eco,$(CLUSTER_VIEW_STAGE)),eco_route,final)
+
+views-cluster: $(if $(filter 7_eco,$(CLUSTER_VIEW_STAGE)),cluster-eco-route,cluster-final)
+	$(STAGE) $(CLUSTER_WORK) handoff $(CLUSTER_VIEW_UPSTREAM) $(VIEWS_CLUSTER)/dfc_cluster_shift.sdc $(CLUSTER_VIEW_INPUTS) \
 	    -- $(MAKE) --no-print-directory views-cluster-write
 
 views-cluster-write:
@@ -61,14 +65,14 @@ views-cluster-write:
 	mkdir -p $(VIEWS_CLUSTER)
 	for corner in slow fast typical; do \
 	    $(CLUSTER_ORFS) run RUN_SCRIPT=flow/scripts/cluster_views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
-	        VIEW_DB=$(CLUSTER_RESULTS)/6_final.odb VIEW_SPEF=$(CLUSTER_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS_CLUSTER) || exit 1; \
+	        VIEW_DB=$(CLUSTER_RESULTS)/$(CLUSTER_VIEW_STAGE).odb VIEW_SPEF=$(CLUSTER_RESULTS)/$(CLUSTER_VIEW_STAGE).spef VIEW_DIR=$(VIEWS_CLUSTER) || exit 1; \
 	done
-	cp $(CLUSTER_RESULTS)/6_final.gds $(VIEWS_CLUSTER)/dfc_cluster.gds
-	cp $(CLUSTER_RESULTS)/6_final.spef $(VIEWS_CLUSTER)/dfc_cluster.spef
+	cp $(CLUSTER_RESULTS)/$(CLUSTER_VIEW_STAGE).gds $(VIEWS_CLUSTER)/dfc_cluster.gds
+	cp $(CLUSTER_RESULTS)/$(CLUSTER_VIEW_STAGE).spef $(VIEWS_CLUSTER)/dfc_cluster.spef
 	sed -i '1i # $(CLUSTER_VIEW_HEADER)' $(VIEWS_CLUSTER)/dfc_cluster.lef
 	for corner in slow typical fast; do sed -i '1i /* $(CLUSTER_VIEW_HEADER) */' $(VIEWS_CLUSTER)/dfc_cluster_$$corner.lib; done
 	for mode in func shift; do \
 	    $(CLUSTER_ORFS) run RUN_SCRIPT=flow/scripts/mode_sdc.tcl RUN_LOG_NAME_STEM=views_$$mode \
-	        VIEW_DB=$(CLUSTER_RESULTS)/6_final.odb VIEW_SPEF=$(CLUSTER_RESULTS)/6_final.spef VIEW_MACRO_LIB=$(CLUSTER_TILE_VIEWS)/dfc_tile_slow.lib \
+	        VIEW_DB=$(CLUSTER_RESULTS)/$(CLUSTER_VIEW_STAGE).odb VIEW_SPEF=$(CLUSTER_RESULTS)/$(CLUSTER_VIEW_STAGE).spef VIEW_MACRO_LIB=$(CLUSTER_TILE_VIEWS)/dfc_tile_slow.lib \
 	        VIEW_SDC=constraints/dfc_cluster_$$mode.sdc VIEW_OUT=$(VIEWS_CLUSTER)/dfc_cluster_$$mode.sdc || exit 1; \
 	done

@@ -96,15 +96,17 @@ check-abstracts-bad: views-tile
 	    && grep -q 'FAIL .*other direction error' $(ABSTRACTS_BAD)/check.log
 
 # Whole sign-off: both levels to GDS, the command at each level, then the project's own checks
-# The cluster is checked at its routed stage (6_final): the ECO's routing does not yet finish (see the physical flow
-# guide, section Cluster ECO), so make signoff does not build it.
+# The cluster is signed off at its ECO stage (7_eco), which balances the tree and repairs slew, setup and hold on
+# the routed cluster's extraction (physical flow guide, section Cluster ECO); SIGNOFF_CLUSTER_STAGE=6_final signs
+# off the routed cluster without it.
 # The tile's views are written before its sign-off run, which compares the committed abstracts with them. Both run in
 # the background while the cluster is built, and the cluster's while the project's own checks run; each run
 # writes its figures to runs/signoff.csv.
 # Each step runs even when an earlier one fails, and the target fails if any did.
 # The sign-off runs stand on lines of their own, so that make -n prints them without running them.
 SIGNOFF_TILE_STAGE := 6_final
-SIGNOFF_CLUSTER_STAGE := 6_final
+SIGNOFF_CLUSTER_STAGE ?= 7_eco
+SIGNOFF_CLUSTER_TARGET = $(if $(filter 7_eco,$(SIGNOFF_CLUSTER_STAGE)),cluster-eco-route,cluster-final)
 SIGNOFF_TILE_JOBS ?= 3
 SIGNOFF_CLUSTER_JOBS ?= 10
 SIGNOFF_CHECK_SETTINGS = CHECK_STAGE=$(SIGNOFF_CLUSTER_STAGE) CHECK_TILE_STAGE=$(SIGNOFF_TILE_STAGE) \
@@ -121,7 +123,7 @@ signoff:
 	( while [ ! -e build/signoff/views-tile.done ]; do sleep 20; done; \
 	  signoff run signoff/dfc_tile.toml --record -j $(SIGNOFF_TILE_JOBS) --out build/signoff/dfc_tile \
 	    || touch build/signoff/failed; touch build/signoff/dfc_tile.done ) > build/signoff/dfc_tile.log 2>&1 &
-	$(MAKE) cluster-final
+	$(MAKE) $(SIGNOFF_CLUSTER_TARGET)
 	while [ ! -e build/signoff/dfc_tile.done ]; do sleep 20; done; tail -n 40 build/signoff/dfc_tile.log
 	$(MAKE) -j2 signoff-cluster-run signoff-own-checks
 	test ! -e build/signoff/failed

@@ -33,96 +33,30 @@ while {$removed > 0} {
 }
 puts "eco: $removed_total buffers without a load removed"
 
-# Unroute the nets of pins that have no access point
-# The first ECO's detailed route stopped two hours in with DRT-1231 on such a pin of a net that kept its wires,
-# when a later pass ripped that net up. Routed afresh, such a net gets its access points like any other.
-pin_access
-set inaccessible 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
-        if {[llength [$iterm getPrefAccessPoints]] > 0} { continue }
-        odb::dbWire_destroy [$net getWire]
-        incr inaccessible
-    }
+# Unroute every signal net and route the whole cluster again
+# Routing only the changed nets stopped three times on the routed cluster (copies of 5b2dbad and d41f019) with
+# DRT-1231, each time when the router first ripped up a net that had kept its wires: scan-enable pins in its first
+# and second passes, a data pin and a scan input at the start of its third. Every signal net, the clock nets
+# included, therefore loses its wires; the supply nets keep their special wiring. The global route runs whole and
+# the detailed route starts from its guides, as the route stage does.
+# (The global router's incremental mode had stopped the ECO's setup repair with GRT-0703 on nets whose pins the
+# repair moved, which is why the edits run without it.)
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr unrouted
 }
-puts "eco: $inaccessible routed nets unrouted for pins without an access point"
-
-# Unroute the nets of the cells beside the ECO's new and resized cells
-# A cell whose neighbour changed can lose the access points that its routed pins used. On the routed cluster of
-# d41f019 the router stopped with DRT-1231 on a scan-enable pin of a storage flop beside an ECO buffer, a net that
-# kept its wires, 40% into its first pass. Cells within a site of a changed cell, in its row or the rows above and
-# below, have their nets routed afresh.
-set changed {}
-set record [open $reports/$::env(ECO_NAME)_cells.txt]
-while {[gets $record line] >= 0} {
-    set inst [$block findInst [lindex $line 1]]
-    if {$inst ne "NULL"} { lappend changed $inst }
-}
-close $record
-set bin [expr {5 * [$block getDbUnitsPerMicron]}]
-set grid [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-        dict lappend grid "$x [expr {[$box yMin] / $bin}]" $inst
-    }
-}
-set reach [[[lindex [$block getRows] 0] getSite] getWidth]
-set near 0
-foreach inst $changed {
-    set box [$inst getBBox]
-    set x1 [expr {[$box xMin] - $reach}]
-    set x2 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMin] - [$box getDY]}]
-    set y2 [expr {[$box yMax] + [$box getDY]}]
-    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
-        for {set y [expr {$y1 / $bin - 1}]} {$y <= $y2 / $bin + 1} {incr y} {
-            if {![dict exists $grid "$x $y"]} continue
-            foreach other [dict get $grid "$x $y"] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x1 || [$other_box xMin] > $x2 || [$other_box yMax] <= $y1 || [$other_box yMin] >= $y2} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
-                    odb::dbWire_destroy [$net getWire]
-                    incr near
-                }
-            }
-        }
-    }
-}
-puts "eco: $near routed nets unrouted beside [llength $changed] new and resized cells"
-
-# Unroute the scan-enable nets
-# Both stops of the router with DRT-1231 so far fell on a scan flop's SE pin of a net that kept its wires, away
-# from any changed cell (gen_deskew[3] read_data[12] on the copy of 5b2dbad, gen_deskew[10] word 10 storage 13 on
-# the copy of d41f019). Every net that reaches an SE pin is routed afresh.
-set enables 0
-foreach inst [$block getInsts] {
-    set iterm [$inst findITerm SE]
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr enables
-}
-puts "eco: $enables routed scan-enable nets unrouted"
-
-# Route the nets that the ECO unrouted
-# The global router's incremental mode stopped the ECO's setup repair (GRT-0703) on nets whose pins the repair
-# moved, so the edits run without it and the global route runs whole. Nets that kept their wires keep them.
+puts "eco: $unrouted routed signal nets unrouted"
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_report_file $reports/$::env(ECO_NAME)_congestion.rpt -verbose
 
 # Route in detail, unrouting the net of any pin that the router finds without an access point
-# On a copy of the routed cluster of 5b2dbad the ECO's router stopped with DRT-1231 on a scan-enable pin
-# (gen_deskew[3].u_deskew.read_data[12]/SE) of a net that kept its wires, in its first pass, although that pin
-# had access points when pin_access ran above. The router's messages are kept, the named pin's net loses its
-# wires, and the route runs again; a stop for any other reason, or more than ECO_ROUTE_TRIES stops, ends the ECO.
+# Should the router still stop with DRT-1231, its messages are kept, the named pin's net loses any wires, and the
+# route runs again; a stop for any other reason, or more than ECO_ROUTE_TRIES stops, ends the ECO.
 set tries 0
 while 1 {
     incr tries
