@@ -292,9 +292,10 @@ Cluster ECO
 
 ``make cluster-eco-route`` takes the routed cluster (``6_final``) through two stages of its own. The first,
 ``cluster_eco.tcl``, edits and repairs the database and writes ``7_eco_placed.odb``. The second,
-``cluster_eco_route.tcl``, routes the nets that the first one changed and writes ``7_eco.odb``, ``.def``,
-``.v``, ``.sdc``, ``.spef`` and ``.gds``. Its route has not yet completed on the full cluster, so ``make
-signoff`` and the cluster's sign-off configuration take ``6_final`` and leave the ECO out.
+``cluster_eco_route.tcl``, routes the whole cluster again and writes ``7_eco.odb``, ``.def``, ``.v``, ``.sdc``,
+``.spef`` and ``.gds``. ``make signoff`` and ``make views`` take the cluster at ``7_eco``. With
+``SIGNOFF_CLUSTER_STAGE=6_final`` and ``CLUSTER_VIEW_STAGE=6_final`` they take the routed cluster without the
+ECO.
 
 The first stage makes these changes, in order:
 
@@ -320,20 +321,26 @@ wires.
 
 The second stage first removes every buffer that drives nothing, together with the wires of its input net.
 On the first ECO these were 10,389 hold buffers of scan links that its own reordering had moved, and the
-router stops on a net with one pin (DRT-0222). It runs the router's pin access and unroutes every net that
-keeps its wires but has a pin without a preferred access point. It then runs a whole global route, which routes
-only the nets without wires, and the detailed router, which keeps the wires of every other net. The global
-router's incremental mode is not used, because it stopped the setup repair (GRT-0703) on nets whose pins the
-repair had moved. When the detailed router stops with DRT-1231 (a pin without an access point), the stage reads
-the pin's name from the router's messages, unroutes that pin's net and routes again, up to ``ECO_ROUTE_TRIES``
-times; on the copy of ``5b2dbad`` the router stopped so on a scan-enable pin of a net that kept its wires, 40% into
-its first pass at 3 threads.
+router stops on a net with one pin (DRT-0222). It then unroutes every signal net, the clock nets included, runs
+a whole global route and routes the cluster in detail from its guides, as the route stage does. The supply nets
+keep their special wiring.
+
+Routing only the changed nets failed on three copies of the routed cluster. Each time the detailed router
+stopped with DRT-1231 (a pin without an access point) when it first ripped up a net that had kept its wires:
+on scan-enable pins in its first and second passes, then on a data pin and a scan input at the start of its
+third (:doc:`../runs/cluster_eco_second`). Unrouting the nets of pins without an access point, of the
+neighbours of every changed cell and of every scan-enable pin only moved the stop. The whole route takes as
+long as the route stage's (1 h 52 min at 12 threads on ``d41f019``). On the copy of ``d41f019``, the global
+route after unrouting 45,302 nets had no overflow and took 55 s. The global router's incremental mode is not
+used, because it stopped the setup repair (GRT-0703) on nets whose pins the repair had moved. Should the
+detailed router still stop with DRT-1231, the stage reads the pin's name from the router's messages, unroutes
+that pin's net and routes again, up to ``ECO_ROUTE_TRIES`` times.
 
 Hand-off views
 --------------
 
-``make views`` writes the views that integration takes from the routed database (``6_final``) of each level
-into ``build/views/dfc_tile`` and ``build/views/dfc_cluster``. The step is stamped like a flow stage, so it
+``make views`` writes the views that integration takes from the signed-off database of each level (the tile's
+``6_final`` and the cluster's ``7_eco``) into ``build/views/dfc_tile`` and ``build/views/dfc_cluster``. The step is stamped like a flow stage, so it
 runs again only when the final stage, the view scripts or the mode constraints change.
 
 .. list-table::

@@ -86,3 +86,12 @@ costs the whole route again (about 55 minutes to the third pass at 14 threads).
 The next step is to route the ECO from its global route with every signal wire removed, as a whole detailed
 route (1 h 52 min at 12 threads for the routed cluster of ``d41f019``), which leaves no net that the router
 takes as routed. That puts ``make signoff`` with the ECO at about one hour more than without it.
+
+Whole route (``8dfbfe5``)
+-------------------------
+
+``cluster_eco_route.tcl`` now unroutes every signal net, the clock nets included, and routes the cluster from a
+new global route. Its steps up to the detailed route were run on ``e9``'s edited copy (``build/e9_grt``, 3
+threads, the detailed route left out): 60 buffers without a load were removed and 45,302 nets unrouted, and the
+global route ended with no overflow on any layer in 55 s (total wirelength 617,841 um, M2 to M4 at 29 to 31%
+of their resources). The whole route itself first runs in the clean ``make signoff`` of ``8dfbfe5``.
