@@ -2,14 +2,13 @@ Kumquat-DFC design review
 =========================
 
 The architecture of Kumquat-DFC was reviewed twice against the Kumquat-DFC
-statement of work, each time without input from its authors, and each
-finding was worked through as a concrete failing case. The first review gave
-the findings R1 to R10, and the second gave the cases S1 to S6. The fixes
-below stand in the current documents and constraints.
+statement of work by engineers who had no part in it. Each finding was
+worked through as a concrete failing case. The first review gave the findings
+R1 to R10, and the second the cases S1 to S6. Every fix below stands in the
+current documents and constraints.
 
-Each finding is covered by a testbench run, named as its ``+test=NAME``
-plusarg, or by a flow run recorded in ``runs/``. Whether that run passes is
-recorded with the run, not here.
+Each finding is covered by a testbench run, named by its ``+test=NAME``
+plusarg, or by a flow run recorded in ``runs/``, where its result is kept.
 
 First review
 ------------
@@ -74,9 +73,10 @@ First review
      - The top is planned at about 22,000 cells, with 15 µm bands on the
        north and south edges and an outline of about 402 x 216 µm. The
        specification, section Size of the top, has since restated the top
-       from the contents of its RTL: about 35,000 cells with a 4-bit deskew
-       read pointer, and about 27,500 with the one-hot pointer of d41f019
-       (29,267 synthesized).
+       from the contents of its RTL at about 27,500 cells. Synthesis gave
+       35,371 cells with a 4-bit deskew read pointer (clean run of
+       ``5b2dbad``) and 29,267 with the one-hot pointer (working run of
+       ``d41f019``).
      - cell counts and placed utilization in ``runs/``
    * - R7
      - A 15% growth allowance put an 85 µm tile at 59 to 68% utilization
@@ -104,7 +104,8 @@ First review
        clusters do not continue one lattice.
      - low
      - No change. Rounding the height up to 250 µm would waste
-       34 x 402 = 13,668 µm². The lattice position is given in the integration notes.
+       34 x 402 = 13,668 µm². The lattice position is given in the
+       integration notes.
      - IR run with the bumps at the stated lattice
 
 Second review

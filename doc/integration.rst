@@ -11,11 +11,17 @@ Kumquat-DFC specification.
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels from their routed databases
-into ``build/views/dfc_cluster`` and ``build/views/dfc_tile``. The chip takes
-the cluster's set. You need the tile's set only where you read the cluster's
-netlist, which instantiates ``dfc_tile`` eight times. The tile's LEF and
-Liberty views are also committed in ``views/dfc_tile``.
+``make views`` builds the views of both levels from their signed-off
+databases into ``build/views/dfc_cluster`` and ``build/views/dfc_tile``. The
+tile's views come from its routed database (``6_final``). The cluster's come
+from its ECO stage (``7_eco``), which takes the routed cluster, balances its
+clock tree again and repairs slew, setup and hold on the routed database's
+own extraction, and then routes the whole cluster again. With
+``CLUSTER_VIEW_STAGE=6_final`` the cluster's views are written from the routed
+cluster without the ECO. The chip takes the cluster's set. You need the tile's
+set only where you read the cluster's netlist, which instantiates ``dfc_tile``
+eight times. The tile's LEF and Liberty views are also committed in
+``views/dfc_tile``, and the tile's sign-off compares them with the built ones.
 
 .. list-table::
    :header-rows: 1
@@ -69,10 +75,12 @@ the pin order and the rail of each bump assume it.
 
 The cluster routes its signals on M2 to M7 and uses M8 and M9 for its supply
 mesh only. Its LEF blocks every layer from M1 to M9 over the whole outline,
-M8 and M9 included, so no chip signal or supply strap may cross it. The
-cluster takes its supply from the bumps above it and from nothing else
-(section Bumps and supply mesh). In the LEF, ``VDD`` and ``VSS`` are pins on
-the cluster's own grid, up to the M9 straps that the bumps land on.
+so no chip signal or supply strap may cross it. On M8 and M9 the mesh takes
+most of each layer, in straps 1.5 µm wide and 1.0 µm apart, a ``VDD`` and
+``VSS`` pair every 5 µm. The cluster takes its supply from the bumps above it
+and from nothing else (section Bumps and supply mesh). In the LEF, ``VDD`` and
+``VSS`` are pins on the cluster's own grid, up to the M9 straps that the bumps
+land on.
 
 Pins
 ~~~~
@@ -182,8 +190,10 @@ do not continue one regular lattice. When two clusters abut, the bumps across
 the seam are 80.0 µm apart in x (430.002 + 25 - 375) and 78.7 µm apart in y
 (228.690 + 25 - 175), which keeps the 50 µm minimum. The lattice has an even
 number of columns and of rows, so the rails alternate across both seams.
-The cluster's IR analysis takes these bumps as its only sources and allows
-1.8% of the supply from the bumps to the tile pins. The drop above the bumps
+The cluster's IR analysis takes these bumps as its only sources. Below the
+bumps the static drop may reach 2.4% of the supply at the peak workload, which
+is 3% at 1.25 times its power. The top takes 1.8% from the bumps to the tile
+pins, and each tile 0.6% from its pins to its rails. The drop above the bumps
 belongs to the package.
 
 Timing views
@@ -217,12 +227,12 @@ FF     231.2 ps                  185.2 ps
 ====== ========================= =========================
 
 The cluster's view gives the insertion of ``clk`` and of ``ring_clk``. The
-insertion of ``clk`` is measured through the tiles' trees and written
-over the model's figure, because the tool that writes the model stops at a
-tile's clock pin. No view of the present design has been written yet. The
-last, from the clean ``make signoff`` of commit ``7906282``, read 737.2 ps at
-SS to the latest register, and the top's clock tree laid out since then will
-change it. Take the figure from the view that comes with the block.
+insertion of ``clk`` is measured through the tiles' trees and written over the
+model's figure, because the tool that writes the model stops at a tile's clock
+pin. The last cluster view was written in the clean ``make signoff`` of
+commit ``7906282`` and read 737.2 ps at SS to the latest register. The top's
+clock tree has been laid out anew since then, and the ECO balances it again on
+the extraction, so take the figure from the view that comes with the block.
 
 The tile's view states a contract for its inputs, and the cluster keeps it.
 Every input's setup check is measured with a 60 ps edge at the pin and the
@@ -253,14 +263,24 @@ Cluster ports      Path in the neighbor                             Budget
 ``ring_out_*``     from the pin to its register, setup included     2.5 ns
 ================== ================================================ ========
 
-For the core ports these budgets add up to a full cycle (535 + 380 = 490 +
-425 = 943 - 28 = 915 ps). They leave no time for a wire between two clusters,
-nor for clock skew between them. The inside paths are usually shorter than
+For the core ports these budgets add up to a full cycle less the setup
+uncertainty (535 + 380 = 490 + 425 = 943 - 28 = 915 ps). They leave no time
+for a wire between two clusters, nor for clock skew between them. The inside paths are usually shorter than
 their budgets, since each input pin feeds a register in the band beside it,
 but you must confirm each connection between clusters in chip-level timing
 with the cluster's Liberty views and the real wire and clock arrival. The
 same holds for a block that is not a cluster, such as a memory interface at
 the edge of the array.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
+5 fF in both modes, and every path is timed with 5% OCV derates on cells and
+wires. A stronger driver or a heavier load at the chip level must be checked
+against these conditions. The scan ports get half of their chain's clock
+period on each side (471.5 ps for chains 0 to 15 and 2.5 ns for chain 16 in
+``func``, and 5 ns in ``shift``). The reset ports have no budget against a
+clock, and the block keeps the wire from each reset pin to its synchronizer
+within one period of that reset's clock (943 ps for ``rst_n`` and 5 ns for
+``ring_rst_n``).
 
 The budgets count from the registers' clock, not from the ``clk`` pin. The
 cluster's registers see the edge later than its ``clk`` pin by the cluster's
@@ -290,6 +310,30 @@ values. Write ``SCHEDULE_LAST``, ``DESKEW_ENABLE`` and ``STALL_ENABLE`` again
 and restart the schedule. A ring reset alone leaves the wavefront running.
 While a cluster's core reset lasts, its stall outputs are high and its valid
 outputs low. Its neighbors then stop sending to it and see nothing from it.
+
+Scan test
+---------
+
+The cluster has full scan in 17 chains. Chains 0 to 15 are on ``clk`` and
+chain 16 on ``ring_clk``. Chain N of the first 16 runs from ``scan_in[N]``
+through a head flop beside the control pins, two of the four chains of tile
+N/2 (``u_tile_r0_c0`` to ``u_tile_r1_c3`` in row order) and a segment of the
+top's own flops, to ``scan_out[N]``. Chain 16 holds the ring node. The flow's
+chain lists give each chain's length and order (``scan_chains.txt`` of the
+tile and ``7_eco_scan_chains.txt`` of the cluster, in each level's results
+folder).
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets inactive,
+and run both clock ports at 10 ns (100 MHz). ``test_mode`` holds every clock
+gate open. Every scan flop passes on its value inverted, so a chain of odd
+length returns the complement of what was shifted in. Change ``scan_en`` and
+``test_mode`` only while both clocks are stopped. The scan-enable tree
+reaches about 14,000 flops of the top, and the flow gives both signals a whole
+clock period. In ``func`` both are held at 0.
+
+The block is constrained and signed off in ``func`` and ``shift`` only. A
+capture cycle with ``scan_en`` low and ``test_mode`` high has no constraints
+of its own, and the project writes no test patterns.
 
 Stall protocol
 --------------
@@ -436,15 +480,17 @@ What the views leave out
    * - Netlists
      - ``LEVEL.v`` leaves out the supply pins and the taps, fillers and
        decaps, which ``LEVEL_pg.v`` keeps. The cluster's netlists hold
-       ``dfc_tile`` as an instance only, defined in the tile's netlists.
+       ``dfc_tile`` as an instance only, defined in the tile's netlists. The
+       chain list (length, inversion and order of each scan chain) is not
+       part of the views. It stays with the database in the flow's results.
    * - SPEF
      - Every corner but one. The platform has a single extraction rule set,
        so one file goes with all three Liberty corners. The cluster's file
        stops at the tile pins, and the nets inside the tiles are in
        ``dfc_tile.spef``.
    * - SDC
-     - Use with any other build. Each port delay is tied to one register of
-       its build by ``-reference_pin``, so the file applies only to the
-       netlist and SPEF written with it. The budgets also leave no time
-       for the wire between two blocks or for clock skew between them
-       (section Port budgets).
+     - Any other build. Each port delay is tied to one register of its build
+       by ``-reference_pin``, so the file applies only to the netlist and
+       SPEF written with it. The budgets also leave no time for the wire
+       between two blocks or for clock skew between them (section Port
+       budgets).

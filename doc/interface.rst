@@ -8,8 +8,8 @@ sets the crossbar in each cycle, and the whole cluster runs as one wavefront
 that freezes and restarts at the same clock edge. Configuration and status use
 a slotted register ring on its own clock.
 
-The ports and registers below are enough to verify the design against. The
-reasons and derivations are in the Kumquat-DFC specification.
+The depths, watermarks and latencies given here are derived in the
+Kumquat-DFC specification.
 
 Parameters
 ----------
@@ -67,6 +67,10 @@ A core reset alone does the following:
   cycle after the reset has crossed into the ring domain, so it can leave in a
   later empty slot than a response decided at arrival.
 * The ring node goes on passing words for other clusters.
+* Inside the cluster, every tile holds its ``X_stall_out`` and
+  ``X_out_valid`` low, ignores ``config_valid`` and drops a route-table write
+  that meets the first edge of the reset. ``config_read_data`` keeps its last
+  value.
 
 A ring reset alone does the following:
 
@@ -244,6 +248,12 @@ Address Name             Access Reset   Fields
 0x10-1B DESKEW_LEVEL     RO     0       [4:0] level of stream ``address - 0x10``
 ======= ================ ====== ======= ================================================
 
+The reset column gives the value that a read returns after a core reset. In
+this table and the tile's, bits that are not listed read as 0 and are ignored
+by a write. ``STATUS.frozen`` is the inverse of the enable register (section
+Freeze). It is 1 from the first edge after a core reset, because
+``RUN_CONTROL.run`` is then 0.
+
 ``overfill`` is set when a tile's ``stall_request`` is sampled high. It is
 sticky, and it holds the wavefront frozen until a core reset. The deskew
 overflow bits and the tile error bits are sticky until a core reset.
@@ -257,7 +267,7 @@ Address Name             Access Reset   Fields
 0x00-1F ROUTE_ENTRY      RW     none    route-table entry ``address``, see below
 0x20    SCHEDULE_LAST    RW     31      [4:0] index of the last slot. The counter wraps
                                         after it
-0x21    SCHEDULE_CONTROL RW     0       write [0]=1: restart. Reads [4:0] the next slot,
+0x21    SCHEDULE_CONTROL RW     0x200   write [0]=1: restart. Reads [4:0] the next slot,
                                         [8] priming, [9] idle (set by core reset,
                                         cleared by a restart)
 0x22    TILE_STATUS      RO     0       [0] FIFO overflow, [1] FIFO underflow,
@@ -338,9 +348,11 @@ are never read. After a restart, the next ``LOOKAHEAD`` active edges fill the
 look-ahead pipe with entries 0 to 5 and execute no slot, so slot 0 executes at
 the seventh active edge. ``SCHEDULE_CONTROL`` should be written only while
 ``RUN_CONTROL.run`` is 0. The restart then takes effect at the next active
-edge. While a restart is pending, the tile reports no deficit, so a restart
-written while a shortfall holds the cluster frozen still gets its active edge. A route-table write takes effect for the slots whose entry is read after
-it. Entries already in the look-ahead pipe keep the value they had.
+edge. A restart written while an earlier one is still pending is ignored.
+While a restart is pending, the tile reports no deficit, so a restart written
+while a shortfall holds the cluster frozen still gets its active edge. A
+route-table write takes effect for the slots whose entry is read after it.
+Entries already in the look-ahead pipe keep the value they had.
 
 Freeze
 ------
@@ -433,8 +445,8 @@ Port                          Direction Description
 At an edge at which ``config_valid`` is high, the tile takes the access into
 its request register. At the next edge a write is applied, or
 ``config_read_data`` takes the read value, which it then holds until the next
-read. The top therefore samples read data at the second edge after it drives
-a request.
+read, through a core reset too. The top therefore samples read data at the
+second edge after it drives a request.
 
 In the cluster, an output stream whose port faces another tile is the input
 stream of that tile's facing port, and each FIFO's stall return goes back to
@@ -465,6 +477,14 @@ Broadcast write and a tile's own write    not possible, one request at a time
 Boundary stall and a shortfall at once    one freeze, released when both have cleared
 A slot pops a full FIFO that gets a word  the word is taken, and no overflow is set
 ``weight_load`` of a group beyond LANES   ignored
+``weight_load`` and a pop of the north    the weights are the popped head
+FIFO in one slot
 ``SCHEDULE_LAST`` written below the       the counter wraps after its next read
 counter
+Two restarts before one active edge       one restart, the second write is ignored
+``drain`` in flight and a core reset      the result buffer keeps its old words
+Tile write and the first edge of a core   not applied
+reset
+Deskew write into a full buffer and a     the word is lost and overflow is set
+read at the same edge
 ========================================= ============================================

@@ -25,97 +25,8 @@ Cluster top  ``dfc_cluster``  1                                  28,000 of its o
 ============ ================ ================================== ==============================
 
 Row 0 is the north row and column 0 the west column. The cluster then holds
-about 8 x 24,000 + 28,000 = 220,000 cells (*estimate*).
-
-Size of the top
-~~~~~~~~~~~~~~~
-
-The top's size follows from what it contains, and most of it is deskew
-storage. The twelve deskew buffers hold 16 words of 64 bits each, in flops
-because the cluster has no macros, and the depth of 16 words is set by the
-stall round trips (section Deskew depth and watermark). The RTL holds these
-flops:
-
-=========================================== ======================= ================
-Unit                                        Flops                   Clock gates
-=========================================== ======================= ================
-Deskew buffers                              12 x 1,133 = 13,596     12 x 17 = 204
-Stall tree, four edge groups and the root   28 + 10 = 38
-Root clock-gate control                     3
-Register ring node                          197
-Ring crossing, with its synchronizers       17
-Configuration bus                           187
-Top registers, with five read registers     25 + 5 x 32 = 185
-Reset synchronizers                         32 + 4 = 36
-Total                                       14,259                  204
-=========================================== ======================= ================
-
-A deskew buffer holds 16 x 64 = 1,024 storage flops, a read register of 64
-bits and its valid bit, one-hot write and read pointers of 16 bits each, a
-level and an available count of 5 bits each, and its stall and overflow bits.
-The read pointer is one-hot so that each word's select comes straight from a
-flop: with a 4-bit pointer and its decoder, the pointer-to-read-register path
-missed setup by 61.1 ps on the routed cluster of 5b2dbad. A stored word has no valid bit, because only a valid word
-advances the write pointer. The clock gates are one for each storage word and
-one for the read register. Synthesis removes about 120 flops that never
-change (the fixed fields of the ring node's words and the unused bits of the
-top registers' read registers) and infers 7 more clock gates, which leaves
-14,138 flops and 211 clock gates.
-
-The logic is estimated from the same counts:
-
-============================================== ======================
-Part                                           Cells (*estimate*)
-============================================== ======================
-Flops and clock gates, as synthesized          14,138 + 211
-Deskew read multiplexers                       12 x 64 x 11 = 8,448
-Rest of the deskew buffers                     12 x 270 = 3,240
-Control units                                  1,500
-Total                                          about 27,500
-============================================== ======================
-
-Each bit of a deskew read multiplexer selects one of 16 words by the one-hot
-read pointer. Synthesis maps it on the storage flops' inverted outputs to an
-OR-AND gate for each pair of words, two four-input ANDs and a two-input NAND,
-that is 11 cells per bit. The ASAP7 flops that the flow uses have only an inverted
-output (``QN``), so each of the 64 read register outputs needs an inverter
-before its tile pin. The 16 word selects and the 64 write data bits each
-drive 64 or 16 loads, 2,048 in all, which take about 128 buffers at 16 loads
-each. About 80 gates remain for the pointers, the level, the available count
-and the word gate enables, which makes about 270 cells in each buffer besides
-its multiplexer. The control units (ring node, crossing, configuration bus,
-top registers, stall tree and clock control) hold 663 flops and are taken at
-about 1,500 cells, a little over two for each flop.
-
-=============================================== ============ =============================================
-Source                                          Top cells    Basis
-=============================================== ============ =============================================
-Kumquat-DFC statement of work                   14,000       estimate
-First estimate (design review, finding R6)      22,000       12,288 storage flops and about 6,000 cells
-                                                             of read multiplexers
-Derivation above                                about 27,500 the RTL's flops and the mapping of its logic
-Cluster synthesis, 5b2dbad                      35,371       21,165 logic cells, 13,995 flops and 211
-                                                             clock gates, with a 4-bit read pointer
-Cluster synthesis, d41f019                      29,267       14,917 logic cells, 14,139 flops and 211
-                                                             clock gates
-=============================================== ============ =============================================
-
-The statement of work's 14,000 cells cannot hold the deskew storage, whose
-12 x 16 x 64 = 12,288 flops alone are 88% of it. The first estimate counted
-that storage and about 6,000 cells of read multiplexers, or about 8 cells per
-bit, which wide AND-OR cells would give. At 11 cells per bit the multiplexers
-add about 2,500 cells more, and the rest of the deskew buffers and the control
-units make up most of the remaining difference.
-
-With a 4-bit read pointer, synthesis took about 21 cells per multiplexer bit
-and the top came to 35,371 cells in the clean run of ``5b2dbad``. The one-hot
-read pointer of ``d41f019`` adds 144 flops and takes 6,248 logic cells out. The derivation lies 6% below that
-synthesis, most of it in the buffers that synthesis puts on the word selects
-and the write data.
-
-No unit was cut or padded to meet any of these estimates. The top holds the
-units that its function needs, and where an estimate and the contents
-disagree, the estimate is restated.
+about 8 x 24,000 + 28,000 = 220,000 cells (*estimate*). The top's figure is
+restated from its contents in section Size of the top.
 
 Core tile
 ---------
@@ -157,7 +68,7 @@ Across a cluster edge there is no boundary output register. The word goes
 from the edge tile's output register straight to the cluster port, is written
 into the neighbor cluster's deskew buffer at edge k+2, is taken into the
 deskew read register at edge k+3 and is written into the neighbor tile's FIFO
-at edge k+4. That hop is 4 cycles, which is the specification's bound,
+at edge k+4. That hop is 4 cycles, which is the bound,
 so no stage can be added on this path. The time a word then waits in a deskew
 buffer for its slot is alignment set by the compiled schedule, not part of the
 hop.
@@ -382,7 +293,7 @@ edge at which its first register changes.
 
 A stall from a cluster edge therefore freezes all tiles 3 edges after the
 neighbor raises it, and an interior FIFO 5 edges after it reaches
-``FIFO_HIGH``. Both are within the specification's bound of 5 cycles. The
+``FIFO_HIGH``. Both are within the bound of 5 cycles. The
 release of a boundary stall or of the run control takes the same steps as the
 shortfall release, with the first active edge 3 edges after the source
 register falls.
@@ -499,7 +410,7 @@ As built from the frozen RTL, the tile synthesizes to 26,176 cells (21,047
 logic cells, 5,052 flops and 77 clock gates) and 3,579 µm², with every
 staging FIFO entry behind an inferred clock gate. The same rule gives a core
 of 90.45 µm and a die of 92.61 µm, and the routed tile sits at 56.9%
-utilization.
+utilization (run record of the frozen tile's rebuild).
 
 Each neighbor port group holds 132 pins (65 in, 65 out and two stall
 returns) and sits centered on its own edge, north and south on M5 and east and
@@ -560,73 +471,38 @@ Top clock tree
 The top's tree on ``clk`` is laid out from the floorplan rather than left to
 the tree builder. A root buffer sits below the clock pin, and a trunk runs
 along the north band and down the center channel to its crossing with the row
-channel. From there one branch goes to each region: each deskew box, each
-stall group and the control block. A branch follows the channels, turning into
-the channel nearest its region and away from the middle where two are equally
-near, so that the outer deskew boxes, which are farthest, are reached by
-branches of the same shape. Top registers outside these regions join the
-nearest region within 40 µm, or take a branch of their own. Inside a region,
-the clock gates and the registers are split into leaves of at most 16 sinks
-within 30 µm, gates and registers apart. Buffers on the trunk and branches are
-``BUFx12f_ASAP7_75t_L`` every 60 µm, and leaves are driven by
-``BUFx6f_ASAP7_75t_L``. The tree builder then adds only the trees below the
-deskew word gates, with its own latency balancing off.
+channel. From there one branch goes to each region. The regions are the twelve
+deskew buffers, the four stall groups and the control block. A branch follows
+the channels, turning into the channel nearest its region and away from the
+middle where two are equally near, so that the outer deskew buffers, which are
+farthest, are reached by branches of the same shape. Top registers outside
+these regions join the nearest region within 40 µm, or take a branch of their
+own. Inside a region, the clock gates and the registers are split into leaves
+of at most 16 sinks within 30 µm, gates and registers apart. Buffers on the
+trunk and branches are ``BUFx12f_ASAP7_75t_L`` every 60 µm, and leaves are
+driven by ``BUFx6f_ASAP7_75t_L``. The tree builder then adds only the trees
+below the deskew word gates, with its own latency balancing off.
 
 Each tile clock pin has a branch of its own from the root by the shortest
-channel route. The tile's flops see the edge I = 380.8 ps after their pin (the
-tile's slow Liberty view, written with a 30 ps edge at the clock pin), so the tree is balanced on the registers' edge and
-on each tile's pin plus I. Delay buffers (``BUFx4_ASAP7_75t_L``, about 23 ps
-each at SS) go first in front of each region driver, by what all of its leaves
-need, then in front of each leaf and each tile branch, until every group lies
-within about half a buffer of the latest group. The clock-gated registers are
-the latest, because the gate and the tree below it add about 170 ps, so the
-registers on plain leaves and the near regions take most of the delay
-buffers.
+channel route. The tile's flops see the edge I = 380.8 ps after their pin,
+which is the ``max_clock_tree_path`` of the tile's slow Liberty view, written
+with a 30 ps edge at the clock pin. The tree is therefore balanced on the
+registers' edge and on each tile's pin plus I, so the tile's clock pin is
+landed I early. Delay buffers (``BUFx4_ASAP7_75t_L``, about 23 ps each at SS)
+go first in front of each region driver, by what all of its leaves need, then
+in front of each leaf and each tile branch, until every group lies within
+about half a buffer of the latest group. The clock-gated registers are the
+latest, because the gate and the tree below it add about 170 ps, so the
+registers on plain leaves and the near regions take most of the delay buffers.
 
 The port registers' skew limit (47.15 ps at SS) and the hold margin on paths
-between regions both follow from this balance. The figures measured on the
-built tree are in the run records.
-
-Power grid and IR drop
-----------------------
-
-Bumps
-~~~~~
-
-A bump array at 50 µm pitch covers the cluster, with VDD and VSS alternating
-in both directions. Each rail's bumps therefore lie on a diagonal lattice of
-50 x √2 = 70.7 µm. The first bump sits 25 µm in from the die's lower-left
-corner, which gives 8 columns (x = 25 to 375 µm) and 4 rows (y = 25 to
-175 µm), 16 bumps per rail. Each tile then has four bumps over it, two of
-each rail. Each bump is a source on the M9 straps under a 20 µm pad.
-The rail of each bump is given in the Kumquat-DFC integration notes, section
-Bumps.
-
-IR budget
-~~~~~~~~~
-
-The whole stack may drop 3% per rail at 1.25 times the power of the peak
-workload. Static drop scales with current, and the limit at the peak
-workload itself is:
-
-   3% / 1.25 = 2.4% = 0.6% (tile) + 1.8% (top)
-
-The tile takes 0.6% from its M6 pins down to its rails, and the top 1.8% from
-the bumps to the tile pins and the band rails. These are the ``ir_drop_pct``
-limits of the two levels.
-
-The tile grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are
-its power pins. A VDD and VSS pair of 0.12 µm M5 straps 0.072 µm apart
-repeats every 5.4 µm, and a pair of 0.288 µm M6 straps 0.096 µm apart every
-10.8 µm. A pair covers 0.312 µm of M5 in each 5.4 µm and 0.672 µm of M6 in
-each 10.8 µm, which leaves about 94% of both layers for the 64-bit buses and
-the crossbar. The M5 pitch was halved from 10.8 µm after a hand estimate of
-the drop at 10.8 µm gave about 0.71%, over the tile's share. The first whole
-sign-off run of the routed tile read 0.35% of drop at the workload's power
-(run record of the tile route).
-
-The top has M7 straps that land on the tile pins, and M8 and M9 straps that
-carry power only, aligned to the bump lattice.
+between regions both follow from this balance. The tree stage estimates every
+clock net as if it were routed on M5, while the long trunk and branch nets
+are routed as high as M7. On the routed cluster the far groups therefore see
+the edge early and the near ones late. The cluster's ECO balances the tree
+again on the routed database's own extraction, by adding or removing delay
+buffers towards the median group (physical flow guide, section
+Cluster ECO). The figures measured on the built tree are in the run records.
 
 Timing budgets
 --------------
@@ -660,8 +536,8 @@ add up to 943 - 28 = 915 ps. The ring ports need no tightening, since
 The stall input path runs from the die edge to the tree register of its own
 edge, in the band beside the pin. The first placement, with one tree register
 in the control block, put that register about 300 µm from a south corner pin
-and missed by 166 ps, so the register was split by edge without adding a
-stage. The stall output leaves a register in the band beside its pin and
+and missed by 166 ps (run record of the first cluster placement), so the
+register was split by edge without adding a stage. The stall output leaves a register in the band beside its pin and
 needs far less than its 490 ps.
 
 Tile ports
@@ -708,6 +584,57 @@ the deskew read sides and the active marker need no hold padding against an
 early launch. Flat timing across both levels checks the copy's paths into
 the tiles.
 
+Power grid and IR drop
+----------------------
+
+Bumps
+~~~~~
+
+A bump array at 50 µm pitch covers the cluster, with VDD and VSS alternating
+in both directions. Each rail's bumps therefore lie on a diagonal lattice of
+50 x √2 = 70.7 µm. The first bump sits 25 µm in from the die's lower-left
+corner, which gives 8 columns (x = 25 to 375 µm) and 4 rows (y = 25 to
+175 µm), 16 bumps per rail. Each tile then has four bumps over it, two of
+each rail. Each bump is a source on the M9 straps under a 20 µm pad.
+The rail of each bump is given in the Kumquat-DFC integration notes, section
+Bumps and supply mesh.
+
+IR budget
+~~~~~~~~~
+
+The whole stack may drop 3% per rail at 1.25 times the power of the peak
+workload. Static drop scales with current, and the limit at the peak
+workload itself is:
+
+   3% / 1.25 = 2.4% = 0.6% (tile) + 1.8% (top)
+
+The tile takes 0.6% from its M6 pins down to its rails, and the top 1.8% from
+the bumps to the tile pins and the band rails. These are the ``ir_drop_pct``
+limits of the two levels.
+
+The tile grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are
+its power pins. A VDD and VSS pair of 0.12 µm M5 straps 0.072 µm apart
+repeats every 5.4 µm, and a pair of 0.288 µm M6 straps 0.096 µm apart every
+10.8 µm. A pair covers 0.312 µm of M5 in each 5.4 µm and 0.672 µm of M6 in
+each 10.8 µm, which leaves about 94% of both layers for the 64-bit buses and
+the crossbar. The M5 pitch was halved from 10.8 µm after a hand estimate of
+the drop gave about 0.71% at 10.8 µm, over the tile's share, and 0.31% at
+5.4 µm (run record of the tile's strap pitch). The first whole sign-off run
+of the routed tile read 0.35% of drop at the workload's power (run record of
+the tile route).
+
+The top's grid has M1 and M2 rails and pairs of M5 and M6 straps in the
+bands (0.12 µm on M5 and 0.288 µm on M6, both every 5.4 µm), which stop at the
+tiles. Pairs of 0.544 µm M7 straps 0.192 µm apart repeat every 10.8 µm, cross
+the tiles and land on their M6 pins. M8 and M9 carry power only, as a mesh of
+VDD and VSS pairs of 1.5 µm straps 1.0 µm apart that repeats every 5.0 µm,
+ten pairs in each bump pitch. A first grid with one pair of 1.6 µm straps in
+each bump pitch covered about 3% of the two layers and acted as a sheet of
+about 0.36 / 0.03, or 11 Ω per square. Each bump's current then crossed up to
+50 µm of it, which made M8 and M9 the largest part of the top's drop on the
+first placed estimate (run record of the top grid). The present mesh fills
+both layers at the kit's least spacing between wide straps.
+
 Scan
 ----
 
@@ -717,15 +644,23 @@ chains on ``clk`` and one on ``ring_clk`` (``scan_in[16:0]``). Each core chain
 starts at one of the top's flops beside the control pins, then passes through
 two tile chains and a share of the top's own core flops, and chain 16 holds
 the ring node. The head flop reaches its tile's scan input through a selector
-on ``scan_en``, which gives the tile the ``scan_in`` port in function mode, as
-the RTL connects it. The chains are ports in the RTL, and the flow
-stitches the flops of each level into them and balances their lengths.
+on ``scan_en``, which gives the tile the ``scan_in`` port in functional mode,
+as the RTL connects it. The chains are ports in the RTL, and the flow stitches
+the flops of each level into them and balances their lengths. The tile's
+5,052 flops make four chains of 1,263, so each core chain of the cluster
+holds 2,526 tile flops and its share of the top's.
+
+In shift, ``test_mode`` and ``scan_en`` are 1 and both clock ports run at
+10 ns. ``scan_en`` and ``test_mode`` change only while the clocks are stopped,
+so the flow gives their trees a whole period. With half a period, the
+scan-enable tree to about 14,000 flops of the top set every worst path of the
+timing repair.
 
 ASAP7 scan flops have only a ``QN`` output, and each stage inverts the value it
 passes on. A bit shifted through a chain of n flops comes out inverted when n
 is odd, and the scan shift simulation expects this. No chain ends on the first
 stage of a synchronizer, so that no scan output is taken from a flop that can
-be metastable in function mode. The asynchronous-clear flops of the reset
+be metastable in functional mode. The asynchronous-clear flops of the reset
 synchronizers are not scan flops and are not on a chain.
 
 Clock gating and idle power
@@ -741,7 +676,7 @@ ring clock runs. The 16 root gates are then closed, and what still toggles is
 the top's clock tree as far as those gates, the stall, deficit and request
 flops of each tile, the top's stall tree and enable register, and the ring
 node. That is a few hundred of the roughly 53,000 flops (*estimate*). Idle
-power is therefore expected well below the specification's 15% of full load. The idle
+power is therefore expected well below the limit of 15% of full load. The idle
 testbench run and the power analysis measure it.
 
 Threshold voltage mix
@@ -750,3 +685,94 @@ Threshold voltage mix
 The flow draws on RVT, LVT and SLVT cells. At most 35% of the cells of each
 level may be SLVT, because of leakage, and the project's script counts the
 share of each level after routing.
+
+Size of the top
+---------------
+
+The top's size follows from what it contains, and most of it is deskew
+storage. The twelve deskew buffers hold 16 words of 64 bits each, in flops
+because the cluster has no macros, and the depth of 16 words is set by the
+stall round trips (section Deskew depth and watermark). The RTL holds these
+flops:
+
+=========================================== ======================= ================
+Unit                                        Flops                   Clock gates
+=========================================== ======================= ================
+Deskew buffers                              12 x 1,133 = 13,596     12 x 17 = 204
+Stall tree, four edge groups and the root   28 + 10 = 38
+Root clock-gate control                     3
+Register ring node                          197
+Ring crossing, with its synchronizers       17
+Configuration bus                           187
+Top registers, with five read registers     25 + 5 x 32 = 185
+Reset synchronizers                         32 + 4 = 36
+Total                                       14,259                  204
+=========================================== ======================= ================
+
+A deskew buffer holds 16 x 64 = 1,024 storage flops, a read register of 64
+bits and its valid bit, one-hot write and read pointers of 16 bits each, a
+level and an available count of 5 bits each, and its stall and overflow bits.
+The read pointer is one-hot, so each word's select comes straight from a
+flop. With a 4-bit pointer and its decoder, the path from the pointer to the
+read register missed setup by 61.1 ps on the routed cluster of the clean run
+of ``5b2dbad``. A stored word has no valid bit, because only a valid word
+advances the write pointer. The clock gates are one for each storage word and
+one for the read register. Synthesis removes about 120 flops that never
+change (the fixed fields of the ring node's words and the unused bits of the
+top registers' read registers) and infers 7 more clock gates, which leaves
+14,138 flops and 211 clock gates.
+
+The logic is estimated from the same counts:
+
+============================================== ======================
+Part                                           Cells (*estimate*)
+============================================== ======================
+Flops and clock gates, as synthesized          14,138 + 211
+Deskew read multiplexers                       12 x 64 x 11 = 8,448
+Rest of the deskew buffers                     12 x 270 = 3,240
+Control units                                  1,500
+Total                                          about 27,500
+============================================== ======================
+
+Each bit of a deskew read multiplexer selects one of 16 words by the one-hot
+read pointer. Synthesis maps it on the storage flops' inverted outputs to an
+OR-AND gate for each pair of words, two four-input ANDs and a two-input NAND,
+that is 11 cells per bit. The ASAP7 flops that the flow uses have only an
+inverted output (``QN``), so each of the 64 read register outputs needs an
+inverter before its tile pin. The 16 word selects and the 64 write data bits
+each drive 64 or 16 loads, 2,048 in all, which take about 128 buffers at 16
+loads each. About 80 gates remain for the pointers, the level, the available
+count and the word gate enables, which makes about 270 cells in each buffer
+besides its multiplexer. The control units (ring node, crossing, configuration
+bus, top registers, stall tree and clock control) hold 663 flops and are taken
+at about 1,500 cells, a little over two for each flop.
+
+=============================================== ============ =============================================
+Source                                          Top cells    Basis
+=============================================== ============ =============================================
+Kumquat-DFC statement of work                   14,000       estimate
+First estimate (design review, finding R6)      22,000       12,288 storage flops and about 6,000 cells
+                                                             of read multiplexers
+Derivation above                                about 27,500 the RTL's flops and the mapping of its logic
+Cluster synthesis, 5b2dbad                      35,371       21,165 logic cells, 13,995 flops and 211
+                                                             clock gates, with a 4-bit read pointer
+Cluster synthesis, d41f019                      29,267       14,917 logic cells, 14,139 flops and 211
+                                                             clock gates
+=============================================== ============ =============================================
+
+The statement of work's 14,000 cells cannot hold the deskew storage, whose
+12 x 16 x 64 = 12,288 flops alone are 88% of it. The first estimate counted
+that storage and about 6,000 cells of read multiplexers, or about 8 cells per
+bit, which wide AND-OR cells would give. At 11 cells per bit the multiplexers
+add about 2,500 cells more, and the rest of the deskew buffers and the control
+units make up most of the remaining difference.
+
+With a 4-bit read pointer, synthesis took about 21 cells per multiplexer bit
+and the top came to 35,371 cells in the clean run of ``5b2dbad``. The one-hot
+read pointer of ``d41f019`` adds 144 flops and takes 6,248 logic cells out.
+The derivation lies 6% below that synthesis, most of it in the buffers that
+synthesis puts on the word selects and the write data.
+
+No unit was cut or padded to meet any of these estimates. The top holds the
+units that its function needs, and where an estimate and the contents
+disagree, the estimate is restated.
