@@ -560,3 +560,15 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - 
      - 9072042 on d41f019
 
+   * - :doc:`cluster_scan_input_budget`
+     - dfc_cluster
+     - clean make signoff stopped at global route; tree-stage database read again with the new scan input budget
+     - -97.7 at the tree stage, -116.5 at global route (30 ps margin); +127.9 on the scan input paths with the
+       quarter-period budget
+     - -1487 (tree stage)
+     - -75.1 (tree stage), -28.4 at global route
+     - 
+     - not routed
+     - 
+     - 
+     - 8dfbfe5, 9c474eb constraints
