@@ -55,7 +55,7 @@ cluster of `d41f019` its edit stage left hold +10.0 ps at FF, one slew pin and o
 stopped with DRT-1231 on pins of nets that kept their wires, once the router ripped such nets up: `f55d9ee`
 routes the scan-enable nets afresh and retries on any such stop, and the copy's route got past both earlier
 stops but stopped once more at the start of its third pass, on a data pin, and began again. Routing the ECO with
-every signal wire removed is the next step. The ECO is not yet part of `make signoff`. CI passed in a fresh clone with an empty HOME at `0d714c4` (13 passed, 0 failed,
+every signal wire removed is the next step; `8dfbfe5` does so, and puts the ECO into `make signoff`. CI passed in a fresh clone with an empty HOME at `0d714c4` (13 passed, 0 failed,
 26 minutes at 2 threads).
 
 Known weaknesses:
@@ -105,13 +105,13 @@ Every result is rebuilt from the committed files and the installed tools:
 | `make tile-place`, `make cluster-place` | synthesis, floorplan, power grid, scan and placement of one level |
 | `make place`, `make route`, `make final` | the same stage for both levels |
 | `make tile-views` | the tile's LEF and Liberty for each corner |
-| `make views` | hand-off views of both levels from the routed databases into `build/views/` |
+| `make views` | hand-off views of both levels from the signed-off databases (the tile's `6_final`, the cluster's `7_eco`) into `build/views/` |
 | `make tile-abstracts`, `make check-abstracts` | the committed tile LEF and Liberty in `views/dfc_tile`, and their check against the routed tile |
 | `make tile-check`, `make cluster-check` | floorplan and scan targets on the placed database (`FLOORPLAN_CHECK_STAGE=6_final` for the routed one) |
 | `make fourstate` | four-state reset simulation of the cluster RTL in Icarus |
 | `make scan-shift-tile`, `make scan-shift-cluster` | shift simulation through every chain of the tile, and of the whole cluster with its eight tiles |
-| `make cluster-eco`, `make cluster-eco-route` | the cluster's ECO on its routed database: repair on its extraction, then routing to `7_eco` (its route has not yet completed on the full cluster; not part of `make signoff`) |
-| `make signoff` | both levels to GDS, `signoff run --record` at each level (the tile's beside the cluster's build), then the project's own checks; `NUM_CORES` sets the flow's threads |
+| `make cluster-eco`, `make cluster-eco-route` | the cluster's ECO on its routed database: clock balance and repair on its extraction, then a whole new route to `7_eco` |
+| `make signoff` | both levels to GDS and the cluster's ECO, `signoff run --record` at each level (the tile's beside the cluster's build), then the project's own checks; `NUM_CORES` sets the flow's threads, `SIGNOFF_CLUSTER_STAGE=6_final` leaves the ECO out |
 | `make cluster-port-skew` | clock arrival at the cluster's port registers against the mean of the top's registers, on placement parasitics (`CLUSTER_REPORT_STAGE`) |
 | `make flat-timing`, `make power-ratio`, `make ir-map` | flat timing, idle against full-load power and drop maps (`CHECK_STAGE=6_final` for the routed databases) |
 | `bash .ci/run` | the continuous integration run |
