@@ -62,10 +62,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 # Scan chain ends, chain 16 on the ring clock
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-# In functional mode the core chains' inputs carry no data, since scan_en holds every scan flop on its
-# functional input, yet each also feeds a far tile's scan input through its selector, up to 300 um from the
-# control pins and about 120 ps more inside the tile. They get a quarter of the period, the outputs half.
-set_input_delay {*}$core_outside -max [expr {0.25 * $period}] $core_scan_inputs
+set_input_delay {*}$core_outside -max [expr {0.5 * $period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.5 * $period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
@@ -73,6 +70,13 @@ set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports {sc
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports {scan_out[16]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
+
+# Scan inputs into the tiles
+# Each core chain's input reaches a tile's scan input through its selector, up to 300 um away, where the tile's
+# view adds about 120 ps to its first scan flop. In this mode scan_en is 0, so that flop and every other scan
+# flop on the path inside the tile capture their functional input and the port's value reaches no state. The
+# path is proven false on the tile's netlist by make scan-false-path.
+set_false_path -from $core_scan_inputs -to [get_pins {u_tile_*/scan_in*}]
 
 # Asynchronous resets
 # Both resets assert asynchronously into their reset synchronizers, so only a bound on the wire is kept.

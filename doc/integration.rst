@@ -276,10 +276,11 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
 5 fF in both modes, and every path is timed with 5% OCV derates on cells and
 wires. A stronger driver or a heavier load at the chip level must be checked
 against these conditions. The scan ports get half of their chain's clock
-period on each side (2.5 ns for chain 16 in ``func``, and 5 ns in ``shift``),
-except the inputs of chains 0 to 15 in ``func``, which get a quarter
-(235.75 ps). They carry no data in ``func``, but each reaches a tile's scan
-input up to 300 µm away through its selector, so hold them steady there. The
+period on each side (471.5 ps for chains 0 to 15 and 2.5 ns for chain 16 in
+``func``, and 5 ns in ``shift``). In ``func`` the paths from the inputs of
+chains 0 to 15 into the tiles' scan inputs are false, because ``scan_en`` then
+holds every scan flop on its functional input (``make scan-false-path`` proves
+it on the netlists). The
 reset ports have no budget against a
 clock, and the block keeps the wire from each reset pin to its synchronizer
 within one period of that reset's clock (943 ps for ``rst_n`` and 5 ns for

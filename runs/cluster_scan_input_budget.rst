@@ -52,7 +52,33 @@ database with the new functional constraints:
      - -4.5
      - +231.3
 
-The clean ``make signoff`` of ``9c474eb`` was started from the same state in a fresh clone. Nothing else of
+The clean ``make signoff`` of ``9c474eb`` was started from the same state in a fresh clone.
+
+Sign-off refused the quarter period
+-----------------------------------
+
+CI's early sign-off run of ``04e116d`` failed its ``sdc`` check on the functional constraints:
+
+.. code-block:: text
+
+   FAIL  sdc  20 of 21 items passed
+         fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: [0, 0.2357] ns as written
+         at SS (min at most 0, max at least 0.4715)
+
+An input must leave at least half the period outside, so the functional constraints keep half (``b0c6d34``
+and later) and declare the paths from the core chains' inputs to the tiles' scan inputs false instead. The
+proof is ``make scan-false-path`` (``scripts/scan_false_path.tcl``): on the tile's database every load of a
+scan input, through buffers and inverters, is a scan flop's SI pin whose SE carries the tile's ``scan_en``
+with no inversion, and on the cluster's database every tile's ``scan_en`` pin carries the cluster's
+``scan_en``. With ``scan_en`` at 0 each such flop captures its D input, so the port's value reaches no
+state. On the routed tile of the clean run of ``5b2dbad`` each of the four scan inputs reaches one SI pin, and
+the cluster's eight tiles pass. ``make scan-false-path-bad`` plants a scan input on a flop's D pin and
+``test_mode`` on a tile's ``scan_en``, and the check fails on each. The early sign-off run of the new
+constraints on the synthesized cluster of ``9c474eb`` passes ``exceptions``, ``constrained`` and ``sdc``
+(21 exceptions, 396 excepted endpoints, against 20 and 380).
+
+The flow constraints keep the quarter period, which the flow's repair reads and sign-off does not, so the
+flow stages of the run of ``9c474eb`` stand for the new commit by their content hashes. Nothing else of
 the stopped run was judged. The stitch script's comment that the tile's functional view has no timing on its
 scan inputs is wrong, as the view's 119.7 ps check shows. It stays until the next change to that script,
 because any edit to it starts the cluster's placement again.

@@ -95,6 +95,29 @@ check-abstracts-bad: views-tile
 	    && grep -q 'FAIL [0-9]* facing pin pairs.* north_in_data\[5\]/south_out_data\[5\]' $(ABSTRACTS_BAD)/check.log \
 	    && grep -q 'FAIL .*other direction error' $(ABSTRACTS_BAD)/check.log
 
+# Scan inputs into the tiles: the functional false path
+# Every load of a tile's scan input must be a scan flop's SI pin whose SE is the tile's scan_en, and every tile's
+# scan_en pin must carry the cluster's scan_en. The bad inputs plant a scan input on a D pin and test_mode on a
+# tile's scan_en.
+SCAN_FALSE_PATH = openroad -no_splash -no_init -exit scripts/scan_false_path.tcl
+SCAN_FALSE_PATH_TILE = CHECK_LEVEL=tile CHECK_DB=$(TILE_RESULTS)/$(CHECK_TILE_STAGE).odb
+SCAN_FALSE_PATH_CLUSTER = CHECK_LEVEL=cluster CHECK_DB=$(CHECK_CLUSTER_DB)
+
+.PHONY: scan-false-path scan-false-path-bad
+scan-false-path:
+	mkdir -p $(CHECKS)
+	$(SCAN_FALSE_PATH_TILE) $(SCAN_FALSE_PATH) > $(CHECKS)/scan_false_path_tile.log 2>&1; \
+	    code=$$?; grep '^scan_false_path:' $(CHECKS)/scan_false_path_tile.log; exit $$code
+	$(SCAN_FALSE_PATH_CLUSTER) $(SCAN_FALSE_PATH) > $(CHECKS)/scan_false_path_cluster.log 2>&1; \
+	    code=$$?; grep '^scan_false_path:' $(CHECKS)/scan_false_path_cluster.log; exit $$code
+
+scan-false-path-bad:
+	mkdir -p $(CHECKS)
+	! $(SCAN_FALSE_PATH_TILE) CHECK_BAD=1 $(SCAN_FALSE_PATH) > $(CHECKS)/scan_false_path_tile_bad.log 2>&1
+	grep -E '^scan_false_path: FAIL scan_in\[0\] reaches .*/D ' $(CHECKS)/scan_false_path_tile_bad.log
+	! $(SCAN_FALSE_PATH_CLUSTER) CHECK_BAD=1 $(SCAN_FALSE_PATH) > $(CHECKS)/scan_false_path_cluster_bad.log 2>&1
+	grep '^scan_false_path: FAIL u_tile_r0_c0/scan_en does not carry scan_en' $(CHECKS)/scan_false_path_cluster_bad.log
+
 # Whole sign-off: both levels to GDS, the command at each level, then the project's own checks
 # The cluster is signed off at its ECO stage (7_eco), which balances the tree and repairs slew, setup and hold on
 # the routed cluster's extraction (physical flow guide, section Cluster ECO); SIGNOFF_CLUSTER_STAGE=6_final signs
@@ -135,7 +158,7 @@ signoff-cluster-run:
 	tail -n 60 build/signoff/dfc_cluster.log
 
 signoff-own-checks:
-	for check in fourstate scan-shift-tile scan-shift-cluster tile-check cluster-check check-abstracts flat-timing power-ratio ir-map; do \
+	for check in fourstate scan-shift-tile scan-shift-cluster scan-false-path tile-check cluster-check check-abstracts flat-timing power-ratio ir-map; do \
 	    echo "signoff: $$check"; \
 	    floorplan_stage=$(SIGNOFF_CLUSTER_STAGE); \
 	    if [ $$check = tile-check ]; then floorplan_stage=$(SIGNOFF_TILE_STAGE); fi; \
