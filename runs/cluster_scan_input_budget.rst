@@ -65,8 +65,8 @@ CI's early sign-off run of ``04e116d`` failed its ``sdc`` check on the functiona
          fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: [0, 0.2357] ns as written
          at SS (min at most 0, max at least 0.4715)
 
-An input must leave at least half the period outside, so the functional constraints keep half (``b0c6d34``
-and later) and declare the paths from the core chains' inputs to the tiles' scan inputs false instead. The
+An input must leave at least half the period outside, so the functional constraints keep half (``e9754b8``)
+and declare the paths from the core chains' inputs to the tiles' scan inputs false instead. The
 proof is ``make scan-false-path`` (``scripts/scan_false_path.tcl``): on the tile's database every load of a
 scan input, through buffers and inverters, is a scan flop's SI pin whose SE carries the tile's ``scan_en``
 with no inversion, and on the cluster's database every tile's ``scan_en`` pin carries the cluster's
