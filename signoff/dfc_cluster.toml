@@ -186,3 +186,12 @@ sources.VSS = [
     ["M9", 378.00, 118.00], ["M9", 378.00, 123.00], ["M9", 378.00, 128.00], ["M9", 378.00, 133.00],
     ["M9", 383.00, 118.00], ["M9", 383.00, 123.00], ["M9", 383.00, 128.00], ["M9", 383.00, 133.00],
 ]
+
+# In functional mode the core chains' scan inputs are held steady, and their paths into the tiles' scan inputs
+# are false (make scan-false-path), so sign-off takes those ports as asynchronous there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_r*_c*.scan_in"]
+modes = ["func"]
+reason = "scan_en holds every scan flop on its functional input in this mode, so a tile's scan input reaches no state; the chains' inputs are held steady outside shift"

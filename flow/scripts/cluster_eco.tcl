@@ -74,6 +74,11 @@ set view [open $::env(TILE_VIEWS)/dfc_tile_slow.lib]
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> insertion
 close $view
 rebalance_clock_tree $insertion $::env(ECO_CLOCK_STEP) $::env(ECO_CLOCK_TOLERANCE) BUFx4_ASAP7_75t_L
+
+# Read the constraints again
+# The port budgets count from the register nearest the mean clock arrival, picked when the constraints are read.
+# The balance moves that register with its group, so the budgets are set again from the balanced tree.
+read_sdc $::env(ECO_SDC)
 report_slack "clock balance"
 
 # Clone the clock buffers whose far sinks see a slow edge
