@@ -9,3 +9,4 @@ Kumquat-DFC
    integration
    design_review
    physical_flow
+   release_notes

@@ -572,3 +572,25 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - 
      - 
      - 8dfbfe5, 9c474eb constraints
+   * - :doc:`signoff_working_8e9c781`
+     - dfc_cluster
+     - working make signoff with the ECO (7_eco), sign-off
+     - -103.1
+     - -510900
+     - -2.0 (FF)
+     - 0 (global route)
+     - 0 router violations, sign-off DRC passes
+     - 9188 (top cells)
+     - 
+     - 8e9c781
+   * - :doc:`signoff_working_8e9c781`
+     - dfc_cluster
+     - ECO edit stage with the constraints read again after the balance, copy of that run's routed cluster
+     - +13.1
+     - 0
+     - +10.0 (FF)
+     - 
+     - not routed
+     - 
+     - 
+     - d33a477 on 8e9c781

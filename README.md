@@ -7,64 +7,58 @@ a 5 x 5 crossbar in every cycle, and a row of 16 INT8 multiply-accumulate lanes.
 tree that freezes the whole wavefront, twelve deskew buffers for the streams from neighbor clusters, a
 register ring node on its own clock, and the root clock-gate control.
 
-![Routed cluster](runs/dfc_cluster_6_final_routing.png)
+![Routed cluster](runs/dfc_cluster_7_eco.png)
 
-The routed cluster at full size: eight tiles with the top's deskew buffers, stall groups and control block in
-the bands around them (run record `runs/cluster_route_second.rst`).
+The cluster after its ECO and whole new route: eight tiles with the top's deskew buffers, stall groups and
+control block in the bands around them, units by colour (run record `runs/signoff_working_8e9c781.rst`).
 
 ## Status
 
-The design is not signed off. The latest full run is a working `make signoff` of commit `d41f019` with 12
-threads and the locked limits beside it (run record `runs/signoff_working_d41f019.rst`). It is not a clean run:
-the tile's stages were taken, by their content hashes, from the clean run of `5b2dbad`
-(`runs/signoff_clean_second.rst`), whose tile inputs are the same; the cluster was built from its RTL, and both
-levels' sign-off runs were made anew.
+Release 1.0 is delivered but the design is not signed off: `dfc_tile` passes sign-off, `dfc_cluster` does
+not. The release notes (`doc/release_notes.rst`) list each open item with its figure and cause. The figures
+below come from the working `make signoff` of commit `8e9c781` with 12 threads and the locked limits beside it
+(run record `runs/signoff_working_8e9c781.rst`). It is not a clean run. The tile's stages were taken by their
+content hashes from the clean run of `5b2dbad`, and the cluster's stages up to `6_final` from the clean run of
+`9c474eb`, stopped once its final stage was written. The two commits differ only in the functional
+constraints, the project's checks and the documents, which none of those stages reads. The ECO, both sign-off
+runs and the project's checks ran anew. No clean `make signoff` from an empty build folder has been made of the
+present design.
 
-- `dfc_tile`: SIGNOFF PASS, 28 checks passed: setup +13.4 ps, hold +8.6 ps, 7.73 mW at the workload, drop
-  0.33% and 0.35% against 0.6%, mutants 28 of 30 and 19 of 20.
-- `dfc_cluster`: SIGNOFF FAIL, 18 checks passed, among them bench, coverage, mutants, LVS, DRC, routing,
-  structure, crossings, gate simulation of the layout netlist, parasitics, power (80.41 mW at the workload),
-  sign-off drop (1.056% VDD and 1.062% VSS against 1.8%), clock slew, levels and the locked die-area goal
-  (98,337 um2 against 98,400 um2). Six further checks failed only on pending rows that no longer fail; those
-  rows are removed. Open:
-  - setup -103.8 ps at SS on 9 endpoints, all from `stall_west_in[1]` into the west stall group's register,
-    whose two gates stayed beside the control block 225 um away. `1fafe47` packs such gates with their
-    register; on the same netlist its global route reads setup +23.2 ps (`runs/cluster_pack_gates.rst`), not yet
-    routed;
-  - hold -10.4 ps at FF on 128 port inputs into deskew storage, and port-register skew at SS (130 of 12,607
-    registers over, 54.6 ps against 47.15 ps; TT and FF pass). The tree stage estimates every clock net at M5,
-    while the routed trunk runs as fast as M7, so the far word groups arrive early and the near ones late
-    (a 96 ps spread; `runs/cluster_clock_extraction.rst`). The ECO now balances the tree again on the
-    extraction (`9072042`): on a copy of this run's routed cluster the spread fell to 44 ps, no storage register
-    stood over the skew limit and FF hold read +6.1 ps, before routing;
-  - 2 pins over the slew limit (345 in the clean run of `5b2dbad`);
-  - rtl and equiv: the tiles' `scan_in[0]` and `scan_in[2]` are driven by the chains' head flops in functional
-    mode too, and three ring node registers differed. `488380f` and `8e20cea` fix both (rtl and equiv pass on a
-    placed trial of the same netlist).
-- The project's own checks: four-state run, scan shift of both levels, both floorplan checks, the abstract
-  check and the power ratio (6.96% against 15%) pass. Flat timing fails on the same two paths as sign-off and
-  agrees with it to 0.1 ps; the broadcast into a tile, -181.6 ps flat at `7906282`, reads +52.4 ps. The drop
-  maps at 1.25 x peak put the stack at 2.449% VDD and 2.640% VSS against 3%, but the tile's 0.767% and 0.751%
-  stand just over its 0.75% share, so that check fails.
+- `dfc_tile`: SIGNOFF PASS, 28 checks (setup +13.4 ps, hold +8.6 ps, 7.73 mW at the workload, drop 0.33% and
+  0.35% against 0.6%, mutants 28 of 30 and 19 of 20), and SIGNOFF PASS with `--release` (29 checks).
+- `dfc_cluster` at its ECO stage (`7_eco`): SIGNOFF FAIL, 23 checks passed, among them bench, coverage,
+  mutants, LVS, DRC, routing, parasitics, power (81.68 mW at the workload), drop, rtl and equiv (the tiles' scan
+  inputs now match the RTL), electrical (no slew pin over), clock slew, sdc, exceptions, gatesim of the layout
+  netlist, levels and the die-area goal (98,337 um2 against 98,400 um2). Open:
+  - setup -103.1 ps at SS on 12,556 endpoints, port inputs into deskew storage behind up to ten hold buffers.
+    The ECO read its constraints before its clock balance moved the register that the port budgets count
+    from, so its hold repair padded the port paths with 1,832 buffers. `d33a477` reads them again after the
+    balance: on a copy of this run's routed cluster the ECO's edit stage then leaves setup +13.1 ps and FF hold
+    +10.0 ps with 438 hold buffers, not yet routed or signed off;
+  - hold -2.0 ps at FF on one scan link inside a deskew buffer, repaired against the same stale reference;
+  - port skew: 1 of 12,606 port registers over, the head flop of chain 13, 89.6 ps before the mean at SS. Every
+    deskew storage register now stands within the limit after the ECO's balance (130 over before);
+  - crossings: the new functional false path of the core scan inputs into the tiles makes sign-off take those
+    inputs as asynchronous. The `static` entry of `d33a477` passes `--only crossings` on this run's layout.
+- The project's own checks: four-state run, scan shift of both levels, the scan false-path proof, both
+  floorplan checks, the abstract check and the power ratio (6.94% against 15%) pass. Flat timing fails: it
+  still times the scan-input paths that the false path names only at the tiles' pins (-297.8 ps), and reads
+  the same -2.0 ps FF hold as sign-off. The drop maps at 1.25 x peak put the stack at 2.481% VDD and 2.656% VSS
+  against 3%, but the tile's 0.767% and 0.751% stand just over its 0.75% share.
 
-Every item that does not pass stands in `signoff/pending` with its figure from that run. The cluster's scripted
-ECO (`make cluster-eco-route`) now balances the designed clock tree again and repairs slew, setup and hold on the
-routed database's extraction (`5990054`, `9072042`; `runs/cluster_eco_second.rst`). On a copy of the routed
-cluster of `d41f019` its edit stage left hold +10.0 ps at FF, one slew pin and only the stall path (fixed in
-`1fafe47`) below zero setup, with the word groups' clock spread down from 96 to 44 ps. Its detailed route had
-stopped with DRT-1231 on pins of nets that kept their wires, once the router ripped such nets up: `f55d9ee`
-routes the scan-enable nets afresh and retries on any such stop, and the copy's route got past both earlier
-stops but stopped once more at the start of its third pass, on a data pin, and began again. Routing the ECO with
-every signal wire removed is the next step; `8dfbfe5` does so, and puts the ECO into `make signoff`. CI passed in a fresh clone with an empty HOME at `0d714c4` (13 passed, 0 failed,
-26 minutes at 2 threads).
+Every item that does not pass stands in `signoff/pending` with its figure from that run. CI passed in a fresh
+clone with an empty HOME at `8e9c781` (15 passed, 0 failed, 22 minutes at 2 threads) and at `d33a477` (15 passed, 0 failed, 13 minutes at 4 threads).
 
 Known weaknesses:
 
-- The ECO's route has not completed on the full cluster, so the last violations have no routed fix yet.
+- The fixed ECO (`d33a477`) has been judged only at its edit stage; the head flop of chain 13 and the flat form
+  of the scan-input false path have no fix yet.
 - The tile's drop at 1.25 x peak (0.767% VDD) stands just over its 0.75% share at a few clock delay buffers;
   the stack passes.
 - A tile's stall outputs drive weakly (about 72 ps into 11.5 fF at SS); the top buffers each tile-to-tile stall
-  link (`83e8fc3`) rather than the tile driving harder.
+  link rather than the tile driving harder.
+- The stitch script's comment that the tile's functional view has no timing on its scan inputs is wrong (the
+  view checks them); it stays until the next change to that script, which restarts the cluster's placement.
 - The bench cannot assert that every tile's `clock_enable` falls in the same cycle, because it reads only the
   cluster's ports. The equivalence of the enable register and its copy is argued in the specification
   (section Cluster top).
@@ -75,25 +69,25 @@ Known weaknesses:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +13.4 ps, hold +8.6 ps at FF, extracted | `runs/signoff_working_d41f019.rst` |
-| Core clock, cluster | 943 ps | setup -103.8 ps at SS (9 endpoints, one stall input path, fixed in `1fafe47` and not yet routed), hold -10.4 ps at FF (128 deskew storage ports), SS hold passes | `runs/signoff_working_d41f019.rst` |
-| Core clock, flat | 943 ps | setup -103.8 ps and hold -10.4 ps at FF on the same paths as sign-off; into a tile setup +52.4 ps and hold +6.4 ps, inside a tile hold +8.6 ps | `runs/signoff_working_d41f019.rst` |
+| Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +13.4 ps, hold +8.6 ps at FF, extracted | `runs/signoff_working_8e9c781.rst` |
+| Core clock, cluster | 943 ps | setup -103.1 ps at SS (12,556 deskew port endpoints behind the ECO's hold buffers; fixed at its cause in `d33a477`, not yet routed), hold -2.0 ps at FF on 1 endpoint | `runs/signoff_working_8e9c781.rst` |
+| Core clock, flat | 943 ps | slow setup -297.8 ps on the excepted scan-input paths, fast hold -2.0 ps as sign-off; out of a tile +168.7 ps, inside a tile hold +8.6 ps | `runs/signoff_working_8e9c781.rst` |
 | Throughput | 8 x LANES = 128 MACs per cycle, 1 word per port per cycle | 128 MACs per cycle, 1.0 word per port per cycle | bench run `test=workload` |
 | Freeze latency | at most 5 cycles | 2 edges after a boundary stall, asserted | bench run `test=edge_stall` |
 | Hop latency | at most 4 cycles | 2 in the cluster, 4 across an edge, asserted | bench run `test=hop_latency` |
 | Tile outline | square, 57% utilization | 92.61 um square, 56.9% planned and routed | `runs/tile_rebuild_frozen.rst` |
 | Tile cells | about 24,000 at 16 lanes | 26,176 | tile synthesis |
-| Top cells | about 27,500 (specification, section Size of the top; 14,000 in the statement of work) | 29,267 | cluster synthesis of `d41f019` |
+| Top cells | about 27,500 (specification, section Size of the top; 14,000 in the statement of work) | 29,267 | cluster synthesis of `8e9c781` |
 | Channels | at most 10 um | 9.77 and 8.91 um | cluster floorplan |
 | Routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile routed on M2 to M6, cluster on M2 to M7 with M8 and M9 power, 0 router violations | sign-off runs |
-| Static IR drop | 3% per rail at 1.25 x peak, split 0.6% tile and 1.8% top at peak | sign-off at the workload: tile 0.33% and 0.35%, top 1.056% VDD and 1.062% VSS (pass); own maps at 1.25 x peak: stack 2.449% VDD and 2.640% VSS, top 1.683% and 1.889% within 2.25%, tile 0.767% and 0.751% over its 0.75% (fail) | `runs/signoff_working_d41f019.rst` |
-| Idle power | at most 15% of full load | 6.96% (9.826 mW against 141.101 mW, routed, TT) | `runs/signoff_working_d41f019.rst` |
-| SLVT share | at most 35% of cells at each level | tile 8.4%, cluster 8.5%, routed | floorplan checks in `runs/signoff_working_d41f019.rst` |
-| Power | | tile 7.73 mW, cluster 80.41 mW at the workload (TT, sign-off) | `runs/signoff_working_d41f019.rst` |
-| Coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | cluster bench with coverage |
-| Mutants | 26 of 30 and 14 of 20 | tile 28 of 30 and 19 of 20; cluster 30 of 30 and 19 of 20 (sign-off's draw); survivors in the known weaknesses | `runs/signoff_working_d41f019.rst` |
+| Static IR drop | 3% per rail at 1.25 x peak, split 0.6% tile and 1.8% top at peak | sign-off at the workload passes at both levels; own maps at 1.25 x peak: stack 2.481% VDD and 2.656% VSS, top 1.714% and 1.905% within 2.25%, tile 0.767% and 0.751% over its 0.75% (fail) | `runs/signoff_working_8e9c781.rst` |
+| Idle power | at most 15% of full load | 6.94% (9.891 mW against 142.561 mW, routed, TT) | `runs/signoff_working_8e9c781.rst` |
+| SLVT share | at most 35% of cells at each level | tile 8.4%, cluster 7.7%, routed | floorplan checks in `runs/signoff_working_8e9c781.rst` |
+| Power | | tile 7.73 mW, cluster 81.68 mW at the workload (TT, sign-off) | `runs/signoff_working_8e9c781.rst` |
+| Coverage | 90% of lines and branches | passes | `runs/signoff_working_8e9c781.rst` |
+| Mutants | 26 of 30 and 14 of 20 | tile 28 of 30 and 19 of 20; cluster passes, survivor 90 as before | `runs/signoff_working_8e9c781.rst` |
 
-Figures above come from the working `make signoff` of `d41f019` (`runs/signoff_working_d41f019.rst`), and
+Figures above come from the working `make signoff` of `8e9c781` (`runs/signoff_working_8e9c781.rst`), and
 otherwise from the runs named beside them.
 
 ## Building
