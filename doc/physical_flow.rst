@@ -302,6 +302,12 @@ The first stage makes these changes, in order:
 #. The designed tree is balanced again on the extraction (``rebalance_clock_tree``): each region driver, leaf
    and tile driver gains or loses delay buffers of about 26 ps towards the median group, since the tree stage's
    estimates put the far regions about 60 ps late (:doc:`../runs/cluster_clock_extraction`).
+#. The functional constraints are read again. The port budgets count from the register nearest the mean clock
+   arrival, which is picked when the constraints are read, and the balance moves that register with its group.
+   With the budgets left at the old reference, the working run of ``8e9c781`` put up to 11 hold buffers in a
+   row on the port paths into deskew storage and signed off at -103.1 ps of setup; the stage with the
+   constraints read again left setup +13.1 ps and hold +10.0 ps at FF on a copy of that run's routed cluster
+   (:doc:`../runs/signoff_working_8e9c781`).
 #. Clock leaves whose registers see a slow edge (more than 40 ps at the slow corner) get a copy of their leaf
    buffer on the same input net, which drives the registers beyond the median distance from the buffer. A
    few leaves of the configuration bus's gated clock reach from the north band to the south band.

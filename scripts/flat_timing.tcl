@@ -121,6 +121,15 @@ if {$structural} {
     set_propagated_clock [all_clocks]
 }
 
+# Carry the scan inputs' false path through the tiles' pins
+# The functional constraints end it at the tiles' scan_in pins, which sign-off reads as macro pins. Here those pins
+# are hierarchical and end no path, so the same exception is given through them.
+set tile_scan_inputs [get_pins -quiet [lmap tile $tiles { string cat $tile/scan_in* }]]
+if {[llength $tile_scan_inputs] != 4 * [llength $tiles]} {
+    fail "found [llength $tile_scan_inputs] tile scan inputs, not [expr {4 * [llength $tiles]}]"
+}
+set_false_path -from $core_scan_inputs -through $tile_scan_inputs
+
 # Show the reference pins that the port budgets count from
 write_sdc -no_timestamp $out_dir/constraints_$corner.sdc
 set stream [open $out_dir/constraints_$corner.sdc]
