@@ -594,3 +594,14 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - 
      - 
      - d33a477 on 8e9c781
+   * - :doc:`signoff_clean_fc4bd35`
+     - dfc_tile, dfc_cluster
+     - clean make signoff from an empty build, stopped in the cluster's detailed route by the session's end
+     - tile +13.4
+     - 0
+     - tile +8.6 (FF)
+     - 0 (global route)
+     - cluster not finished
+     - 
+     - 
+     - fc4bd35

@@ -1,0 +1,54 @@
+Clean make signoff of fc4bd35, stopped in the cluster's detailed route
+======================================================================
+
+A fresh clone of ``fc4bd35`` ran ``make signoff NUM_CORES=12`` from an empty build folder, with the locked
+limits beside it, from 11:36 UTC. It is the first clean run of the present design, and it did not finish: the
+session ended while the cluster was in detailed routing, before the ECO and the cluster's sign-off. No cluster
+figure below is signed off.
+
+Build
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - tile, synthesis to ``6_final``
+     - from 11:36 to about 12:50, then the tile's views at three corners, each in a session of its own
+   * - cluster, synthesis to the tree
+     - 13:01 to 13:20; tree-stage timing on placement parasitics as in the working run of ``8e9c781``
+   * - cluster, global route and repair
+     - 13:20 to 13:47, no overflow
+   * - cluster, detailed route
+     - from 13:55, with the tile's sign-off sharing the machine; 28,897, 4,680, 3,714, 178, 47 violations by
+       pass at 17:06, the same sequence as the route stage of ``9c474eb`` in :doc:`signoff_working_8e9c781`
+
+The router's sequence matches the earlier clean build of ``9c474eb`` pass by pass, as expected: the two
+commits differ in nothing that a cluster stage before the ECO reads, and the runs use the same thread count.
+
+Sign-off
+--------
+
+``dfc_tile``: SIGNOFF PASS, 28 checks passed (lock, rebuilt, placement, size, structure, design, lvs, routing,
+grid, equiv, crossings, electrical, parasitics, slack, corners, rtl, power, exceptions, constrained, clocks,
+sdc, ir, coverage, bench, gatesim, drc on 36 of 100 windows, mutants, goals). Figures from its record line:
+
+::
+
+   synth_cells=26176 die_area_um2=8576.6 cell_area_um2=4620.9 wire_length_um=1.3435e+05 power_mw=7.7261
+   period_ns=0.943 setup_slack_ns=0.013376 hold_slack_ns=0.008634 timed_endpoints=20990
+
+These equal the tile figures of :doc:`signoff_working_8e9c781`, which took the tile's stages from the clean
+run of ``5b2dbad``, so the tile now has a figure from a clean build of the present commit.
+
+``dfc_cluster``: not run. The ECO, the cluster's sign-off and the project's checks were not reached.
+
+What it decided
+---------------
+
+- The tile's build from an empty folder repeats its signed-off figures exactly at 12 threads.
+- A clean ``make signoff`` takes longer than one working session on this machine: about 1 h 15 min for the
+  tile and its views, 55 min from the cluster's synthesis to detailed routing, over 3 h of detailed routing
+  while the tile's sign-off runs beside it, then about 2 h for the ECO and its whole route and 40 min of
+  sign-off and checks. It must start at the beginning of a session, with nothing else changed under it.

@@ -21,8 +21,10 @@ below come from the working `make signoff` of commit `8e9c781` with 12 threads a
 content hashes from the clean run of `5b2dbad`, and the cluster's stages up to `6_final` from the clean run of
 `9c474eb`, stopped once its final stage was written. The two commits differ only in the functional
 constraints, the project's checks and the documents, which none of those stages reads. The ECO, both sign-off
-runs and the project's checks ran anew. No clean `make signoff` from an empty build folder has been made of the
-present design.
+runs and the project's checks ran anew. A clean `make signoff` of `fc4bd35` from an empty build folder
+(`runs/signoff_clean_fc4bd35.rst`) repeated the tile's figures below exactly, SIGNOFF PASS with 28 checks, and
+was stopped by the end of its session in the cluster's detailed route, before the ECO. No clean run has signed
+off the cluster.
 
 - `dfc_tile`: SIGNOFF PASS, 28 checks (setup +13.4 ps, hold +8.6 ps, 7.73 mW at the workload, drop 0.33% and
   0.35% against 0.6%, mutants 28 of 30 and 19 of 20), and SIGNOFF PASS with `--release` (29 checks).
@@ -51,8 +53,12 @@ clone with an empty HOME at `8e9c781` (15 passed, 0 failed, 22 minutes at 2 thre
 
 Known weaknesses:
 
-- The fixed ECO (`d33a477`) has been judged only at its edit stage; the head flop of chain 13 and the flat form
-  of the scan-input false path have no fix yet.
+- The fixed ECO (`d33a477`) has been judged only at its edit stage. The head flop of chain 13 has no fix yet:
+  the planned one delays the clock pin of each port register that stands over the limit before the port
+  registers' mean, after the balance, and has not been written into the ECO.
+- Flat timing gives the scan-input false path through the tiles' pins since `49bcc0a`. It has run only as a
+  structural check at the tree stage of the clean run of `fc4bd35`, where no scan-input path led into a tile;
+  its new test (32 tile scan inputs found) has not yet been seen to fail on a bad input.
 - The tile's drop at 1.25 x peak (0.767% VDD) stands just over its 0.75% share at a few clock delay buffers;
   the stack passes.
 - A tile's stall outputs drive weakly (about 72 ps into 11.5 fF at SS); the top buffers each tile-to-tile stall
