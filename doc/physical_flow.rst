@@ -302,6 +302,12 @@ The first stage makes these changes, in order:
 #. The designed tree is balanced again on the extraction (``rebalance_clock_tree``): each region driver, leaf
    and tile driver gains or loses delay buffers of about 26 ps towards the median group, since the tree stage's
    estimates put the far regions about 60 ps late (:doc:`../runs/cluster_clock_extraction`).
+#. Each register on a port path that stands earlier than its clock's mean by more than 5% of the period less
+   17 ps (30.2 ps on ``clk``) gets delay buffers right in front of its clock pin (``pad_port_registers``). The
+   balance moves whole leaves, and the head flop of chain 13 (``u_config_bus.north_read[26]``), whose scan
+   input is a port, sat 89.6 ps early at SS in the working run of ``8e9c781`` under a leaf balanced as a whole.
+   Registers later than the mean are only reported. The script finds 12,608 port registers on ``clk``
+   against sign-off's 12,606, and 162 on ``ring_clk``.
 #. The functional constraints are read again. The port budgets count from the register nearest the mean clock
    arrival, which is picked when the constraints are read, and the balance moves that register with its group.
    With the budgets left at the old reference, the working run of ``8e9c781`` put up to 11 hold buffers in a

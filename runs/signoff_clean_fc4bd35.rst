@@ -27,6 +27,44 @@ Build
 The router's sequence matches the earlier clean build of ``9c474eb`` pass by pass, as expected: the two
 commits differ in nothing that a cluster stage before the ECO reads, and the runs use the same thread count.
 
+ECO edit stage
+--------------
+
+The run's ECO edit stage, the first of the fixed ECO (constraints read again after the clock balance) on a
+fresh build, repeated the trial on the copy of ``8e9c781``'s routed cluster exactly:
+
+::
+
+   Clock rebalance: 161 groups from -42.4 to +48.4 ps around the median 601.2 ps
+   Clock rebalance: 28 delay buffers added, 32 removed
+   [INFO RSZ-0032] Inserted 438 hold buffers.
+   eco repaired: slow setup_wns 13.1 ps setup_tns 0.0 ps hold_wns 26.0 ps hold_tns 0.0 ps
+   eco repaired: fast setup_wns 176.0 ps setup_tns 0.0 ps hold_wns 10.0 ps hold_tns 0.0 ps
+
+Its whole route started at 17:30 and could not end within the session.
+
+A copy of the run's ``6_final`` then went through the edit stage with the new port-register step, at 2
+threads. The balance left one port register on ``clk`` over the threshold, the head flop of chain 13, which
+took four delay buffers. Its scan input's hold at SS then fell to -76.3 ps, which the hold repair mended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit stage
+     - without the port-register step
+     - with it
+   * - head flop of chain 13 against the port registers' mean (SS, extracted)
+     - -99.5 ps (not padded)
+     - padded with 4 delay buffers, within 30.2 ps
+   * - hold buffers
+     - 438
+     - 441
+   * - setup at SS, hold at SS and FF after repair
+     - +13.1, +26.0, +10.0 ps
+     - +13.1, +26.7, +10.0 ps
+
+Neither edit stage has been routed and signed off.
+
 Sign-off
 --------
 
@@ -42,7 +80,7 @@ sdc, ir, coverage, bench, gatesim, drc on 36 of 100 windows, mutants, goals). Fi
 These equal the tile figures of :doc:`signoff_working_8e9c781`, which took the tile's stages from the clean
 run of ``5b2dbad``, so the tile now has a figure from a clean build of the present commit.
 
-``dfc_cluster``: not run. The ECO, the cluster's sign-off and the project's checks were not reached.
+``dfc_cluster``: not run. The ECO's route, the cluster's sign-off and the project's checks were not reached.
 
 What it decided
 ---------------

@@ -235,3 +235,57 @@ proc rebalance_clock_tree {insertion step tolerance cell} {
     }
     puts "Clock rebalance: $added delay buffers added, $removed removed"
 }
+
+# Delay the clock of each port register that arrives early against the port registers' mean
+# The port budgets hold only while every register on a port path sees the clock close to their mean. The balance
+# moves whole leaves, so a single register whose leaf sits early, such as a chain's head flop under a gate copy,
+# keeps its offset. It takes delay buffers right in front of its clock pin. A register is padded when it stands
+# earlier than the sign-off limit, a share of its clock's period, less a margin. Late registers are only reported.
+proc pad_port_registers {ignored share margin step cell} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_name $port] ni $ignored} { lappend inputs $port }
+    }
+    set pins [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]]
+    set registers [dict create]
+    foreach pin $pins {
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name $pin]
+        dict set registers [string range $name 0 [expr {[string last / $name] - 1}]] 1
+    }
+    set clock_pins [dict create]
+    foreach inst [dict keys $registers] {
+        set pin [get_pins -quiet $inst/CLK]
+        if {[llength $pin] != 1 || ![get_property $pin is_register_clock]} continue
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 1} { dict lappend clock_pins [get_name $clocks] $pin }
+    }
+
+    dict for {clock pins} $clock_pins {
+        set limit [expr {$share * [get_property [get_clocks $clock] period] - $margin}]
+        pad_early_registers $clock $pins $limit $step $cell
+    }
+}
+
+proc pad_early_registers {clock pins limit step cell} {
+    set mean [mean_late_arrival $pins]
+    set padded 0
+    set late 0
+    foreach pin $pins {
+        set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+        if {$offset > $limit} {
+            incr late
+            puts [format "Port registers: %s %+.1f ps after the mean" [get_full_name $pin] $offset]
+            continue
+        }
+        if {$offset >= -$limit} continue
+        set count [expr {int(-$offset / $step + 0.5)}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name ctree_port_delay -net_name ctree_port_delay_net
+        }
+        puts [format "Port registers: %s %+.1f ps before the mean, %d delay buffers" [get_full_name $pin] $offset $count]
+        incr padded
+    }
+    puts [format "Port registers: %d on %s at a mean late arrival of %.1f ps, %d padded, %d later than %.1f ps" \
+        [llength $pins] $clock $mean $padded $late $limit]
+}

@@ -75,6 +75,10 @@ regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
 close $view
 rebalance_clock_tree $insertion $::env(ECO_CLOCK_STEP) $::env(ECO_CLOCK_TOLERANCE) BUFx4_ASAP7_75t_L
 
+# Delay the port registers left early by the balance
+# scan_en and test_mode are held constant in this mode, so the registers behind them are no port registers.
+pad_port_registers {scan_en test_mode} $::env(ECO_PORT_SHARE) $::env(ECO_PORT_MARGIN) $::env(ECO_CLOCK_STEP) BUFx4_ASAP7_75t_L
+
 # Read the constraints again
 # The port budgets count from the register nearest the mean clock arrival, picked when the constraints are read.
 # The balance moves that register with its group, so the budgets are set again from the balanced tree.

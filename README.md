@@ -53,9 +53,9 @@ clone with an empty HOME at `8e9c781` (15 passed, 0 failed, 22 minutes at 2 thre
 
 Known weaknesses:
 
-- The fixed ECO (`d33a477`) has been judged only at its edit stage. The head flop of chain 13 has no fix yet:
-  the planned one delays the clock pin of each port register that stands over the limit before the port
-  registers' mean, after the balance, and has not been written into the ECO.
+- The fixed ECO (`d33a477`) and its port-register step, which delays the clock pin of the head flop of chain 13,
+  have been judged only at the edit stage (`runs/signoff_clean_fc4bd35.rst`: setup +13.1 ps, FF hold +10.0 ps,
+  441 hold buffers), not routed or signed off.
 - Flat timing gives the scan-input false path through the tiles' pins since `49bcc0a`. It has run only as a
   structural check at the tree stage of the clean run of `fc4bd35`, where no scan-input path led into a tile;
   its new test (32 tile scan inputs found) has not yet been seen to fail on a bad input.
