@@ -1,10 +1,10 @@
-Clean make signoff of fc4bd35, stopped in the cluster's detailed route
-======================================================================
+Clean make signoff of fc4bd35, stopped in the ECO's route
+=========================================================
 
 A fresh clone of ``fc4bd35`` ran ``make signoff NUM_CORES=12`` from an empty build folder, with the locked
-limits beside it, from 11:36 UTC. It is the first clean run of the present design, and it did not finish: the
-session ended while the cluster was in detailed routing, before the ECO and the cluster's sign-off. No cluster
-figure below is signed off.
+limits beside it, from 11:36 UTC. It is the first clean run of the present design, and it did not finish. It
+was stopped at 17:44, four minutes into the detailed route of the ECO, because that route and the cluster's
+sign-off could not end within the session. No cluster figure below is signed off.
 
 Build
 -----
@@ -21,8 +21,11 @@ Build
    * - cluster, global route and repair
      - 13:20 to 13:47, no overflow
    * - cluster, detailed route
-     - from 13:55, with the tile's sign-off sharing the machine; 28,897, 4,680, 3,714, 178, 47 violations by
-       pass at 17:06, the same sequence as the route stage of ``9c474eb`` in :doc:`signoff_working_8e9c781`
+     - 13:55 to 17:18, with the tile's sign-off sharing the machine; 28,897, 4,680, 3,714, 178, 47, 21 ...
+       violations by pass, the same sequence as the route stage of ``9c474eb`` in
+       :doc:`signoff_working_8e9c781`
+   * - cluster, final stage and ECO edit
+     - 17:18 to 17:30
 
 The router's sequence matches the earlier clean build of ``9c474eb`` pass by pass, as expected: the two
 commits differ in nothing that a cluster stage before the ECO reads, and the runs use the same thread count.
@@ -41,7 +44,7 @@ fresh build, repeated the trial on the copy of ``8e9c781``'s routed cluster exac
    eco repaired: slow setup_wns 13.1 ps setup_tns 0.0 ps hold_wns 26.0 ps hold_tns 0.0 ps
    eco repaired: fast setup_wns 176.0 ps setup_tns 0.0 ps hold_wns 10.0 ps hold_tns 0.0 ps
 
-Its whole route started at 17:30 and could not end within the session.
+Its whole route started at 17:30 and was stopped at 17:44.
 
 A copy of the run's ``6_final`` then went through the edit stage with the new port-register step, at 2
 threads. The balance left one port register on ``clk`` over the threshold, the head flop of chain 13, which

@@ -596,7 +596,7 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - d33a477 on 8e9c781
    * - :doc:`signoff_clean_fc4bd35`
      - dfc_tile, dfc_cluster
-     - clean make signoff from an empty build, stopped in the cluster's detailed route by the session's end
+     - clean make signoff from an empty build, stopped in the ECO's detailed route, which could not end within the session
      - tile +13.4
      - 0
      - tile +8.6 (FF)

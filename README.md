@@ -23,8 +23,8 @@ content hashes from the clean run of `5b2dbad`, and the cluster's stages up to `
 constraints, the project's checks and the documents, which none of those stages reads. The ECO, both sign-off
 runs and the project's checks ran anew. A clean `make signoff` of `fc4bd35` from an empty build folder
 (`runs/signoff_clean_fc4bd35.rst`) repeated the tile's figures below exactly, SIGNOFF PASS with 28 checks, and
-was stopped by the end of its session in the cluster's detailed route, before the ECO. No clean run has signed
-off the cluster.
+was stopped in the ECO's detailed route, which could not end within the session. Its ECO edit stage repeated
+the earlier trial exactly. No clean run has signed off the cluster.
 
 - `dfc_tile`: SIGNOFF PASS, 28 checks (setup +13.4 ps, hold +8.6 ps, 7.73 mW at the workload, drop 0.33% and
   0.35% against 0.6%, mutants 28 of 30 and 19 of 20), and SIGNOFF PASS with `--release` (29 checks).
