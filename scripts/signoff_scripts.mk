@@ -56,7 +56,8 @@ wire-cap:
 	    WIRE_CAP_DB=$(CHECK_CLUSTER_DB) WIRE_CAP_SPEF=$(WIRE_CAP_SPEF) WIRE_CAP_OUT=$(WIRE_CAP_OUT)
 	python3 scripts/wire_cap.py $(WIRE_CAP_OUT) | tee $(CHECKS)/wire_cap_$(CHECK_STAGE).txt
 
-# Show that a tile netlist with no cells, a missing SPEF and SPEFs of the clock net alone each fail for their own reason
+# Show that a tile netlist with no cells or without its scan inputs, a missing SPEF and SPEFs of the clock net alone
+# each fail for their own reason
 FLAT_BAD = $(FLAT_SETTINGS) FLAT_OUT=$(CHECKS)/flat_bad FLAT_CORNER=slow
 
 flat-timing-bad: $(FLAT_NETLISTS)
@@ -65,6 +66,11 @@ flat-timing-bad: $(FLAT_NETLISTS)
 	    $(FLAT_RUN) > $(CHECKS)/flat_bad/empty_tile.log 2>&1; \
 	code=$$?; grep '^flat_timing:' $(CHECKS)/flat_bad/empty_tile.log; \
 	[ $$code -ne 0 ] && grep -q 'has no cells under it' $(CHECKS)/flat_bad/empty_tile.log
+	@sed 's/scan_in/scan_renamed/g' $(word 1,$(FLAT_NETLISTS)) > $(CHECKS)/flat_bad/tile_without_scan_in.v
+	@$(FLAT_BAD) FLAT_STRUCTURAL=1 FLAT_TILE_NETLIST=$(CHECKS)/flat_bad/tile_without_scan_in.v \
+	    $(FLAT_RUN) > $(CHECKS)/flat_bad/tile_without_scan_in.log 2>&1; \
+	code=$$?; grep '^flat_timing:' $(CHECKS)/flat_bad/tile_without_scan_in.log; \
+	[ $$code -ne 0 ] && grep -q 'tile scan inputs, not 32' $(CHECKS)/flat_bad/tile_without_scan_in.log
 	@$(FLAT_BAD) FLAT_STRUCTURAL=0 FLAT_CLUSTER_SPEF=$(CHECKS)/flat_bad/missing.spef \
 	    $(FLAT_RUN) > $(CHECKS)/flat_bad/missing_spef.log 2>&1; \
 	code=$$?; grep '^flat_timing:' $(CHECKS)/flat_bad/missing_spef.log; \
