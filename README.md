@@ -57,8 +57,8 @@ Known weaknesses:
   have been judged only at the edit stage (`runs/signoff_clean_fc4bd35.rst`: setup +13.1 ps, FF hold +10.0 ps,
   441 hold buffers), not routed or signed off.
 - Flat timing gives the scan-input false path through the tiles' pins since `49bcc0a`. It has run only as a
-  structural check at the tree stage of the clean run of `fc4bd35`, where no scan-input path led into a tile;
-  its new test (32 tile scan inputs found) has not yet been seen to fail on a bad input.
+  structural check at the tree stage of the clean run of `fc4bd35`, where no scan-input path led into a tile.
+  Its pin count fails on a tile netlist without scan inputs (`make flat-timing-bad`).
 - The tile's drop at 1.25 x peak (0.767% VDD) stands just over its 0.75% share at a few clock delay buffers;
   the stack passes.
 - A tile's stall outputs drive weakly (about 72 ps into 11.5 fF at SS); the top buffers each tile-to-tile stall
