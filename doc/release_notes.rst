@@ -16,8 +16,10 @@ working ``make signoff`` of commit ``8e9c781`` at 12 threads (:doc:`../runs/sign
 is not a clean one. The tile's stages were taken by their content hashes from the clean run of ``5b2dbad``, and
 the cluster's stages up to ``6_final`` from the clean run of ``9c474eb``, whose inputs to those stages are the
 same. The ECO, both sign-off runs and the project's checks ran anew. Commits after ``8e9c781`` change the ECO
-script, the sign-off configuration's crossing list, the records and the documents, and none of them has been
-through a whole run. Every check that fails stands in ``signoff/pending`` with its figure and cause, and the
+script, the sign-off configuration's crossing list, the flat-timing script, the records and the documents, and
+none of them has been through a whole run. A clean ``make signoff`` of ``fc4bd35`` from an empty build folder
+repeated the tile's sign-off figures exactly and was stopped in the ECO's route
+(:doc:`../runs/signoff_clean_fc4bd35`). Every check that fails stands in ``signoff/pending`` with its figure and cause, and the
 section Open items below repeats them.
 
 What is delivered
