@@ -49,7 +49,8 @@ the earlier trial exactly. No clean run has signed off the cluster.
   against 3%, but the tile's 0.767% and 0.751% stand just over its 0.75% share.
 
 Every item that does not pass stands in `signoff/pending` with its figure from that run. CI passed in a fresh
-clone with an empty HOME at `8e9c781` (15 passed, 0 failed, 22 minutes at 2 threads) and at `d33a477` (15 passed, 0 failed, 13 minutes at 4 threads).
+clone with an empty HOME at `8e9c781` (15 passed, 0 failed, 22 minutes at 2 threads) and at `d33a477` (15 passed, 0 failed, 13 minutes at 4 threads), and at `f137c80` (15 passed, 0 failed, 27 minutes
+beside a flow run).
 
 Known weaknesses:
 
