@@ -106,10 +106,18 @@ are centred on M4. The south group repeats the x positions of the north group bi
 repeats the y positions of the west group, so that tiles placed in R0 line up with their neighbors. Clock,
 control, configuration and scan pins follow east of the north operand group, every fourth track.
 
-The grid has M1 and M2 rails, VDD and VSS pairs of 0.12 um M5 straps 0.072 um apart every 5.4 um, and
+The grid has M1 and M2 rails, VDD and VSS pairs of 0.12 um M5 straps 0.072 um apart every 2.7 um, and
 pairs of 0.288 um M6 straps 0.096 um apart every 10.8 um. The M6 straps are the tile's supply pins. The
-pitch follows from the tile's share of the drop, 0.6% at the peak workload, as recorded in the run record
-on the strap pitch.
+M5 pitch follows from the tile's share of the drop, 0.6% at the peak workload, at the clock tree's root
+buffers beside the clock pin, where the current is densest (run record on the strap pitch). The north and
+south pins skip the M5 tracks under the straps, so a change of the M5 pitch moves them.
+
+After the global route stage's timing repair, the tile's route stage repairs slew and capacitance once more on
+the final netlist and routes the changed nets again (``flow/scripts/tile_route_repair.tcl``). The setup repair
+takes buffers out while it works on the test-mode paths into the root clock gates, and each removal hands the
+buffer's loads to the one before it. With the 2.7 um M5 pitch one removal left a scan-enable net of 80 pins at
+471 ps of slew on global-route parasitics and 520 ps extracted, against 320 ps, which the tile's sign-off
+failed.
 
 The staging FIFO flops are not clock gated in synthesis. Their write enables come straight from the input
 ports, and an ICG sees the clock well before the registers, so those flops select their old value by a

@@ -614,14 +614,25 @@ limits of the two levels.
 
 The tile grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are
 its power pins. A VDD and VSS pair of 0.12 µm M5 straps 0.072 µm apart
-repeats every 5.4 µm, and a pair of 0.288 µm M6 straps 0.096 µm apart every
-10.8 µm. A pair covers 0.312 µm of M5 in each 5.4 µm and 0.672 µm of M6 in
-each 10.8 µm, which leaves about 94% of both layers for the 64-bit buses and
-the crossbar. The M5 pitch was halved from 10.8 µm after a hand estimate of
-the drop gave about 0.71% at 10.8 µm, over the tile's share, and 0.31% at
-5.4 µm (run record of the tile's strap pitch). The first whole sign-off run
-of the routed tile read 0.35% of drop at the workload's power (run record of
-the tile route).
+repeats every 2.7 µm, and a pair of 0.288 µm M6 straps 0.096 µm apart every
+10.8 µm. A pair covers 0.312 µm of M5 in each 2.7 µm and 0.672 µm of M6 in
+each 10.8 µm, which leaves about 88% of M5 and 94% of M6 for the 64-bit buses
+and the crossbar; the routed tile uses about 11% of M5 and 1% of M6.
+
+The M5 pitch was first halved from 10.8 µm to 5.4 µm, after a hand estimate
+with the current drawn evenly over the core gave about 0.71% of drop at
+10.8 µm, over the tile's share, and 0.31% at 5.4 µm (run record of the tile's
+strap pitch). The current is not drawn evenly, however. The clock tree's root
+and delay buffers (BUFx24, about 20 µW each at 1.25 times the workload) stand
+together beside the clock pin in the middle of the north edge, and their
+current runs along the M1 and M2 rails to the nearest M5 strap. At a 5.4 µm
+pitch the drop there, in the project's map at 1.25 times the workload, was
+0.767% (VDD) and 0.751% (VSS), over the share of 0.75%, while 99% of the
+cells stood within 0.55%. Since the drop along a rail grows with the square
+of the distance between straps, the M5 pitch was halved again, to 2.7 µm.
+On the routed tile, a study of the tile alone at 1.25 times its power with
+every input toggling at 0.2 read 0.757% at 5.4 µm and 0.365% at 2.7 µm (run
+record of the tile's strap pitch, section Clock root).
 
 The top's grid has M1 and M2 rails and pairs of M5 and M6 straps in the
 bands (0.12 µm on M5 and 0.288 µm on M6, both every 5.4 µm), which stop at the

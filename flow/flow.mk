@@ -44,7 +44,7 @@ tile-cts: tile-place
 
 tile-route: tile-cts
 	$(STAGE) dfc_tile route cts $(TILE_RESULTS)/5_route.odb \
-	    flow/scripts/tile_route.tcl \
+	    flow/scripts/tile_route.tcl flow/scripts/tile_route_repair.tcl \
 	    -- $(TILE_ORFS) do-route
 
 tile-final: tile-route
@@ -92,6 +92,14 @@ TILE_REPORT_STAGE ?= 3_place
 tile-timing:
 	$(TILE_ORFS) run RUN_SCRIPT=flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(TILE_REPORT_STAGE) \
 	    REPORT_STAGE=$(TILE_REPORT_STAGE) REPORT_SDC=constraints/dfc_tile_func.sdc
+
+# Drop of a tile stage at 1.25 times a uniform input activity, for grid studies (scripts/tile_ir_study.tcl)
+TILE_STUDY_STAGE ?= 6_final
+TILE_STUDY_SPEF = $(if $(filter 6_final,$(TILE_STUDY_STAGE)),$(TILE_RESULTS)/6_final.spef)
+tile-ir-study:
+	STUDY_DB=$(TILE_RESULTS)/$(TILE_STUDY_STAGE).odb STUDY_SPEF=$(TILE_STUDY_SPEF) STUDY_ACTIVITY=0.2 \
+	    STUDY_OUT=build/checks/tile_ir_study/$(TILE_STUDY_STAGE) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_splash -no_init -exit -threads 2 scripts/tile_ir_study.tcl | grep '^tile_ir_study:'
 
 # Cluster
 CLUSTER_CONFIG := flow/dfc_cluster/config.mk

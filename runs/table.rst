@@ -605,3 +605,14 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - 
      - 
      - fc4bd35
+   * - :doc:`tile_grid_pitch` (section Clock root)
+     - dfc_tile
+     - final, whole sign-off run in a work folder of its own, SIGNOFF PASS; M5 pitch 2.7 um, slew repair after the route stage's timing repair
+     - +16.8
+     - 0
+     - +8.5 (SS)
+     - 0 (global route)
+     - 0
+     - 4606
+     - 57%
+     - this commit

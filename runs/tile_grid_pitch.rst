@@ -44,3 +44,94 @@ the share in hand for the vias and for activity above the estimate.
 
 This is a hand estimate. The sign-off drop check on the routed tile, with the workload's activity, has not
 been run yet.
+
+Clock root
+----------
+
+The working and clean runs of the routed tile (placement stamp ``8559e567``, 5.4 um M5 pitch) read 0.767% (VDD)
+and 0.751% (VSS) in the project's drop map at 1.25 times the workload, over the tile's share of 0.75%, while
+99% of its cells stood within 0.55%. The even current of the estimate above is not what the tile draws: the
+clock tree's root and delay buffers, BUFx24 cells of about 20 uW each at 1.25 times, stand together beside
+the clock pin in the middle of the north edge, around (66, 88) um, and their current runs along the M1 and M2
+rails to the nearest M5 strap, up to 2.7 um away.
+
+``make tile-ir-study`` (``scripts/tile_ir_study.tcl``) solves the tile alone, without the cluster's workload
+dump: every input toggles at 0.2 and the activity propagates, each cell draws 1.25 times its own power, and
+the grid is fed at every node of its M6 straps, as in the project's map. On the clean run of ``da37206``
+(extracted, 18.4 mW in all) it read 0.757% (VDD) and 0.694% (VSS), with the worst cell
+``clkbuf_1_0__f_clk_regs`` at (66.3, 88.8) um, so it finds the same spot as the workload's map.
+
+Two causes could be worked on: the buffers' grouping and the rails' length. Studies on copies of the routed
+and placed tile, solved the same way, gave the figures below. The copies were made by short scratch scripts,
+not kept: ``set_placement_padding -masters`` and ``detailed_placement`` for the padding, and ``pdngen -ripup``
+followed by the tile's grid script with the other pitch for the redrawn grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change (study on a copy)
+     - VDD
+     - VSS
+   * - none, routed copy with fillers removed, placement estimates
+     - 0.78%
+     - 0.72%
+   * - BUFx24 padded by 20 sites each side and legalized, routed copy, placement estimates
+     - 0.68%
+     - 0.68%
+   * - BUFx24 padded by 40 sites each side (more cells displaced into new groups)
+     - 0.72%
+     - 0.69%
+   * - none, tree stage ``4_cts``, placement estimates
+     - 0.72%
+     - 0.72%
+   * - M5 pitch 2.7 um, grid redrawn on ``4_cts``, placement estimates
+     - 0.40%
+     - 0.38%
+
+Spreading the buffers gains little and moves their neighbours into new groups, so the rails are the cause:
+the drop along a rail grows with the square of the distance between straps. The M5 pitch is halved to 2.7 um
+(``TILE_M5_STRAP`` in the tile's configuration). The pairs then take 11.6% of M5, where the routed tile uses
+about 11% of the layer's capacity for signals. The north and south pins skip the tracks under the straps, so
+347 of the 631 pins move along their edges; the south group still repeats the north group's x positions.
+
+The tile was then built from the RTL to its views at 12 threads in a work folder of its own, with the new
+pitch, and signed off there (``signoff run signoff/dfc_tile.toml``, 29 checks). The first such build failed
+sign-off's electrical check: 69 scan-enable pins over the slew limit, the worst at 520 ps (FF 548 ps) against
+320 ps. The global route stage's setup repair, working on the test-mode paths into the root clock gates, had
+taken two buffers out of the scan-enable tree after the stage's design repair had run, and one buffer was left
+driving 80 scan-enable pins (471 ps at the far pins already on global-route parasitics). The same removal
+happens at 5.4 um, where it took one buffer out and left 52 pins at 177 ps. The route stage now repairs slew
+and capacitance once more after its timing repair (``flow/scripts/tile_route_repair.tcl``), which mended that
+net with one buffer. The build with both changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - dfc_tile
+     - 5.4 um M5 pitch (clean run of ``da37206``)
+     - 2.7 um M5 pitch and the repair after timing repair
+   * - sign-off verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks (the record check ran too)
+   * - setup and hold slack (SS)
+     - +13.4 ps, +8.6 ps
+     - +16.8 ps, +8.5 ps
+   * - worst slew (SS)
+     - 281 ps
+     - 289 ps
+   * - sign-off drop at the workload (ideal M6 supplies)
+     - 0.330% (VDD), 0.351% (VSS), at ``delaybuf_29_clk`` and ``delaybuf_30_clk``
+     - 0.184% (VDD and VSS), at ``delaybuf_32_clk`` and ``clkbuf_0_clk_regs``
+   * - ``make tile-ir-study`` at 1.25 times, inputs at 0.2
+     - 0.757% (VDD), 0.694% (VSS)
+     - 0.357% (VDD), 0.365% (VSS)
+   * - detailed route violations by pass
+     - 8,027, 859, 542, 31, 5, 5, 0
+     - 9,112, 1,036, 707, 12, 4, 4, 0
+   * - power (TT, workload), cell area
+     - 7.73 mW, 4,620.9 um2
+     - 7.76 mW, 4,606.0 um2
+
+The committed tile abstracts (``views/dfc_tile``) are this build's, written by ``make tile-abstracts``. The
+project's drop map at 1.25 times the workload needs the cluster's workload dump and is not yet run on the new
+tile; nor has the cluster been built on it.

@@ -143,6 +143,7 @@ def main():
     parser.add_argument("--tile-powers", help="tile powers at the workload, in place of the power run's")
     parser.add_argument("--cluster-work", default="build/dfc_cluster", help="the cluster's flow work folder")
     parser.add_argument("--cluster-config", default="flow/dfc_cluster/config.mk", help="the cluster's bump and strap settings")
+    parser.add_argument("--tile-config", default="flow/dfc_tile/config.mk", help="the tile's strap settings")
     parser.add_argument("--tile-views", default="build/cluster_tile_views", help="the tile views that the cluster read")
     arguments = parser.parse_args()
     power = pathlib.Path(arguments.power)
@@ -150,6 +151,12 @@ def main():
     results = {"dfc_tile": pathlib.Path("build/dfc_tile/results/asap7/dfc_tile/base"),
                "dfc_cluster": pathlib.Path(arguments.cluster_work) / "results/asap7/dfc_cluster/base"}
     stages = {"dfc_tile": arguments.tile_stage or arguments.stage, "dfc_cluster": arguments.stage}
+
+    # Read the tile's M5 strap pitch, at which the cluster's map draws each tile's current along its M6 pins
+    found = re.search(r"^export TILE_M5_STRAP = \S+ \S+ (\S+) \S+$", pathlib.Path(arguments.tile_config).read_text(), re.M)
+    if not found:
+        fail(f"no TILE_M5_STRAP width, spacing, pitch and offset in {arguments.tile_config}")
+    tile_strap_pitch = found[1]
 
     # Read each tile's workload power from the power run
     tile_powers = {}
@@ -190,6 +197,7 @@ def main():
             environment["IR_SCOPE"] = SCOPE
             (out / "tile_powers.txt").write_text("".join(f"{tile} {tile_powers[tile]}\n" for tile in TILES))
             environment["IR_TILE_POWERS"] = str(out / "tile_powers.txt")
+            environment["IR_TILE_STRAP_PITCH"] = tile_strap_pitch
 
             # Feed each rail at its bumps, from the flow's own list of feed points
             # The solver moves a source that lies off its rail's grid onto the nearest node without a word, so

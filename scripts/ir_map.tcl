@@ -108,7 +108,7 @@ if {$unpowered > 0} {
     fail "$unpowered instances still have a supply pin without a net"
 }
 if {$level eq "dfc_cluster"} {
-    set tile_loads [place_tile_loads [lsort [dict keys [read [open $::env(IR_TILE_POWERS)]]]] 5.4 $out_dir]
+    set tile_loads [place_tile_loads [lsort [dict keys [read [open $::env(IR_TILE_POWERS)]]]] $::env(IR_TILE_STRAP_PITCH) $out_dir]
     global_connect
     puts "ir_map: [llength $tile_loads] load cells along the tiles' M6 straps"
 }

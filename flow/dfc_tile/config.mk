@@ -37,7 +37,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Power grid
 export PDN_TCL = flow/scripts/tile_pdn.tcl
-export TILE_M5_STRAP = 0.12 0.072 5.4 2.7
+export TILE_M5_STRAP = 0.12 0.072 2.7 2.7
 export TILE_M6_STRAP = 0.288 0.096 10.8 2.7
 
 # Placement and scan
@@ -59,6 +59,7 @@ export SLEW_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/tile_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/tile_route_repair.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1
