@@ -615,4 +615,4 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - 0
      - 4606
      - 57%
-     - this commit
+     - a51835a

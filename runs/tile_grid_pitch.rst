@@ -132,6 +132,34 @@ net with one buffer. The build with both changes:
      - 7.73 mW, 4,620.9 um2
      - 7.76 mW, 4,606.0 um2
 
-The committed tile abstracts (``views/dfc_tile``) are this build's, written by ``make tile-abstracts``. The
-project's drop map at 1.25 times the workload needs the cluster's workload dump and is not yet run on the new
-tile; nor has the cluster been built on it.
+The committed tile abstracts (``views/dfc_tile``) are this build's, written by ``make tile-abstracts``
+(commit ``a51835a``). The project's drop map at 1.25 times the workload needs the cluster's workload dump and is
+not yet run on the new tile.
+
+Cluster on the new tile
+-----------------------
+
+The cluster was then built on the new tile's views in the same work folder: to the tree stage at 3 threads, and
+to placement once more at 12 threads. The floorplan check passes on the placed cluster (pins on their edges,
+the facing tile pins aligned, 17 chains holding all 14,135 scan flops). The tree stage, however, read setup
+-492.8 ps at SS (placement parasitics, ``make cluster-timing CLUSTER_REPORT_STAGE=4_cts``), where the clean
+run of ``da37206`` read -8.6 ps, and its hold repair put in 5,660 buffers against 113:
+
+::
+
+   Startpoint: stall_west_in[1] (input port clocked by clk)
+   Endpoint: u_stall_west.stall_group$_SDFF_PN0_
+      input902/Y (BUFx12f)            (11.1, 193.3) um
+      wire11083, wire11081 (BUFx16f)  to (295.0, 113.9) um    186.9 ps
+      _31510_/Y (AO22x2)              (414.8, 113.7) um
+      wire9409, wire9407              back west               104.8 ps
+      _31512_/Y (AO21x1)              (6.0, 114.8) um         182.9 ps
+   slack -492.8 ps
+
+The AO22 gate that combines the west group's two stall inputs with two row enables stands at the east edge,
+beside the two INVx5 enable drivers ``_27660_`` and ``_27740_`` at (416, 114) um, 409 um from its only load.
+On the clean run of ``da37206`` the same gate sat at (5.5, 114.5) um, beside its register. The 12-thread
+placement puts it at the east edge as well, so the cause lies in the new tile's views, not in the thread
+count. ``cluster_pack.tcl`` pulls a gate whose loads all lie in one box into that box; why it left this gate
+with the placer, or the placer took it back, is not yet known. Until it is found, the cluster's build on
+``a51835a`` is expected to miss setup on this path.

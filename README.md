@@ -14,6 +14,16 @@ control block in the bands around them, units by colour (run record `runs/signof
 
 ## Status
 
+Latest work (not yet in a clean run): `a51835a` halves the tile's M5 strap pitch to 2.7 um, which takes the
+tile's drop at its clock root from 0.757% to 0.357% in its own study, and adds a slew repair after the tile
+route stage's timing repair. The tile with both changes signs off in a work folder of its own (29 checks,
+setup +16.8 ps, hold +8.5 ps), and its abstracts are committed. The cluster built on the new tile reads
+setup -492.8 ps at its tree stage on `stall_west_in[1]`, because one stall gate of the west group is placed at
+the east edge; the cause is open (`runs/tile_grid_pitch.rst`, sections Clock root and Cluster on the new tile).
+A clean `make signoff` of `da37206` (the commit before) ran from 19:06 UTC on 2026-12-22
+(`runs/signoff_clean_da37206.rst`); the figures below are still those of the working run of `8e9c781` until
+its verdicts are recorded.
+
 Release 1.0 is delivered but the design is not signed off: `dfc_tile` passes sign-off, `dfc_cluster` does
 not. The release notes (`doc/release_notes.rst`) list each open item with its figure and cause. The figures
 below come from the working `make signoff` of commit `8e9c781` with 12 threads and the locked limits beside it
