@@ -163,3 +163,43 @@ placement puts it at the east edge as well, so the cause lies in the new tile's 
 count. ``cluster_pack.tcl`` pulls a gate whose loads all lie in one box into that box; why it left this gate
 with the placer, or the placer took it back, is not yet known. Until it is found, the cluster's build on
 ``a51835a`` is expected to miss setup on this path.
+
+The cause lies in ``cluster_pack.tcl``, not in the tile. Its two premises no longer hold with this OpenROAD:
+
+- It takes out the timing-driven placement's buffers before packing, by the name ``place*``, so that a gate
+  that drives one is seen to serve its box. This OpenROAD names them ``wire*`` (1,529 on the placed cluster),
+  so none was taken out, and the re-buffering from the packed places with a fanout limit of 24 never ran
+  (``Pack: N placement buffers replaced`` is missing from every build log of this version).
+- It keeps gates on a port with the placer, judged by the port on the gate's own net. The ports are buffered
+  before the first global placement (``input*`` and ``output*``), so a gate on a port saw only a buffer's net,
+  and once the buffers in front of it were gone, the AO22 joined the east stall group's box through its two
+  enable drivers, whose other loads lie there.
+
+With the new tile's views the global placement happened to pull the gate east, and on the old tile it
+happened to leave it west. The pack now takes out ``place*`` and ``wire*`` buffers and names every net that
+reaches a port directly or through a port buffer. The cluster's placement on the new tile at 4 threads then
+put the AO22 at (5.6, 114.5) um beside its inputs and its load, the west and east stall boxes hold 19 and 21
+cells (16 and 90 before), 2,230 placement buffers were replaced, the floorplan check passes, and the tree
+stage reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage (SS, placement parasitics)
+     - old tile, clean run of ``da37206``
+     - new tile, pack as before
+     - new tile, pack fixed (4 threads)
+   * - setup
+     - -8.6 ps
+     - -492.8 ps (stall_west_in[1])
+     - -29.0 ps (``u_config_bus.tile_config_valid``)
+   * - hold (SS)
+     - -58.1 ps
+     - -51.7 ps
+     - -75.2 ps
+   * - hold buffers of the tree stage
+     - 113
+     - 5,660
+     - 4
+
+Neither cluster build on the new tile has been routed.

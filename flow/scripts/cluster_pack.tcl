@@ -20,9 +20,12 @@ set array_top [expr {$y_origin + $y_step + $tile_height}]
 
 # Remove the timing-driven placement's buffers
 # Their places no longer fit once the units move, and a gate that drives one would not be seen to serve its box.
+# This OpenROAD names them wire* (1,529 on the placed cluster), older ones place*; no other buffer of those names
+# exists before the first global placement. Left in, they kept the west stall group's AO22 gate at the east edge,
+# 409 um from its only load (runs/tile_grid_pitch.rst, section Cluster on the new tile).
 # Name each buffer on its own, because remove_buffers with no name it can match strips every buffer, port buffers too.
 set stale {}
-foreach cell [get_cells -quiet place*] {
+foreach cell [get_cells -quiet {place* wire*}] {
     lappend stale [get_full_name $cell]
 }
 if {[llength $stale] > 0} {
@@ -60,6 +63,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Name the nets that reach a port, directly or through the buffer that the flow puts on each port
+# The ports are buffered before the first global placement (input* and output* cells), so a gate on a port
+# would otherwise see only a buffer's net and join a box through its other pins.
+set port_nets [dict create]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    dict set port_nets $net 1
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        foreach other [$buffer getITerms] {
+            set other_net [$other getNet]
+            if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"} { dict set port_nets $other_net 1 }
+        }
+    }
+}
+
 # Pull in the gates that serve one box only
 # Synthesis flattens the design, so its gates lose their module names and are found through their nets instead.
 # Nets of wide fanout (resets, scan and test enables, the wavefront enable) say nothing about place and are skipped.
@@ -73,7 +94,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            if {[llength [$net getBTerms]] > 0} { set outside 1 }
+            if {[dict exists $port_nets $net]} { set outside 1 }
             set others [$net getITerms]
             if {[llength $others] > 24} continue
             foreach other $others {
@@ -100,8 +121,8 @@ for {set pass 0} {$pass < 6} {incr pass} {
 # alone, whatever drives its inputs. Left to the placer, such gates stayed where the global placement had put
 # the box's registers before this packing moved them: on the run of d41f019 the two gates between
 # stall_west_in[1] and its group's register lay 225 um away by the control block (setup -142.8 ps after the tree).
-# The ports have no buffers yet at this point, so a gate on a port joins a box like any other; the port buffers
-# that come later sit by their pins.
+# A gate on a port joins a box like any other here, since its loads decide its place; the port buffers sit by
+# their pins.
 for {set pass 0} {$pass < 6} {incr pass} {
     set still_free {}
     set joined 0
