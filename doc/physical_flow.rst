@@ -328,8 +328,10 @@ The first stage makes these changes, in order:
 #. The scan order of the tree stage is kept (``4_cts_scan_chains.txt`` is copied to
    ``7_eco_scan_chains.txt``, which the scan shift reads beside ``7_eco.odb``). The tree stage already orders
    the top's segments by clock leaf, and the ECO moves no scan input.
-#. ``repair_design`` with 10% slew and capacitance margin, then setup repair with a 10 ps margin and hold
-   repair with a 10 ps margin.
+#. ``repair_design`` with 25% slew and capacitance margin, then setup repair with a 25 ps margin, then hold
+   repair with a 10 ps margin that may spend setup down to 20 ps. The margins allow for the whole re-route
+   that follows: on the clean run of ``da37206``, whose edit stage kept 10% and 10 ps, the re-route grew two
+   nets' slew by up to 20% and cost one setup path at least 17.8 ps (:doc:`../runs/signoff_clean_da37206`).
 
 The stage reads the routed database's own extraction (``6_final.spef``) for each corner, over placement
 estimates, so that a net that an edit changes is estimated from placement again while every other net keeps

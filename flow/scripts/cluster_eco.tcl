@@ -144,12 +144,15 @@ report_slack "clock split"
 file copy -force $::env(ECO_CHAINS_IN) $results/$::env(ECO_NAME)_scan_chains.txt
 
 # Repair slew, capacitance and fanout
+# The margins allow for the whole re-route that follows: on the clean run of da37206 it grew slew by up to 20%
+# over the edit stage's figure and cost a setup path at least 17.8 ps (runs/signoff_clean_da37206.rst). The hold
+# repair may spend setup down to a margin of its own, since with the setup margin it left one FF hold miss.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 report_slack designed
 
 # Repair setup, then hold
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
 report_slack repaired
 
 # Legalize new and resized cells only
