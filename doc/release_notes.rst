@@ -10,17 +10,13 @@ ports with staging FIFOs, a 32-entry route table that sets a 5 x 5 crossbar in e
 multiply-accumulate lanes. The top holds the stall tree, twelve deskew buffers, the register ring node and the
 root clock-gate control.
 
-The design is not signed off. ``dfc_tile`` passes sign-off, also with the release bars (``--release``), and
-``dfc_cluster`` does not. This release is made from the best routed cluster, its ECO stage (``7_eco``) in the
-working ``make signoff`` of commit ``8e9c781`` at 12 threads (:doc:`../runs/signoff_working_8e9c781`). That run
-is not a clean one. The tile's stages were taken by their content hashes from the clean run of ``5b2dbad``, and
-the cluster's stages up to ``6_final`` from the clean run of ``9c474eb``, whose inputs to those stages are the
-same. The ECO, both sign-off runs and the project's checks ran anew. Commits after ``8e9c781`` change the ECO
-script, the sign-off configuration's crossing list, the flat-timing script, the records and the documents, and
-none of them has been through a whole run. A clean ``make signoff`` of ``fc4bd35`` from an empty build folder
-repeated the tile's sign-off figures exactly and was stopped in the ECO's route
-(:doc:`../runs/signoff_clean_fc4bd35`). Every check that fails stands in ``signoff/pending`` with its figure and cause, and the
-section Open items below repeats them.
+The design is not signed off. ``dfc_tile`` passes sign-off and ``dfc_cluster`` does not. This release is made
+from the clean ``make signoff`` of commit ``da37206``: a fresh clone, an empty build folder, 12 threads and the
+locked limits beside it (:doc:`../runs/signoff_clean_da37206`). Its cluster, at the ECO stage (``7_eco``),
+misses setup by 4.7 ps on one endpoint and the slew limit on two pins, and the tile misses its share of the
+drop in the project's own map. Commits after ``da37206`` change the tile's power grid, the cluster's unit
+packing and the ECO's margins to fix these, and none of them has been through a whole run. Every check that
+fails stands in ``signoff/pending`` with its figure and cause, and the section Open items below repeats them.
 
 What is delivered
 -----------------
@@ -58,14 +54,14 @@ Rebuilding
 
 Every result is rebuilt from the checkout and the installed tools. ``make signoff NUM_CORES=12`` builds both
 levels to GDS, the cluster's ECO included, runs ``signoff run --record`` at each level and then the project's
-own checks. From an empty build folder it takes about one hour for the tile and six for the cluster at 12
-threads, most of it in the two detailed routes of the cluster. ``make views`` then writes the views from the
+own checks. From an empty build folder it took 6 h 8 min at 12 threads for ``da37206``, with other work sharing the
+machine, most of it in the two detailed routes of the cluster. ``make views`` then writes the views from the
 same databases. A stage is redone only when the content of its inputs changes.
 
 Figures against the targets
 ---------------------------
 
-Every figure comes from the working run of ``8e9c781`` unless named otherwise.
+Every figure comes from the clean run of ``da37206`` unless named otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -78,13 +74,13 @@ Every figure comes from the working run of ``8e9c781`` unless named otherwise.
      - setup +13.4 ps, hold +8.6 ps
    * - Core clock, cluster
      - 943 ps at SS, hold at FF
-     - setup -103.1 ps at SS on 12,556 of 30,918 endpoints, hold -2.0 ps at FF on 1 endpoint
+     - setup -4.7 ps at SS on 1 of 30,918 endpoints, hold +3.3 ps at FF
    * - Port-register skew
      - 47.15 ps at SS
-     - 89.6 ps, 1 of 12,606 registers over (the head flop of chain 13); every deskew storage register within
+     - every port register within the limit
    * - Slew
      - 0.32 ns
-     - no pin over
+     - tile: no pin over; cluster: 2 pins over (347.4 and 331.7 ps at SS)
    * - Throughput
      - 128 MACs per cycle, 1 word per port per cycle
      - 128 MACs per cycle, 1.0 word per port per cycle (bench, both levels' goals pass)
@@ -96,19 +92,19 @@ Every figure comes from the working run of ``8e9c781`` unless named otherwise.
      - 8.910 and 9.774 µm
    * - SLVT share
      - at most 35% of cells at each level
-     - tile 8.4%, cluster 7.7%
+     - tile 8.4%, cluster 8.4%
    * - Static drop in sign-off, at the workload
      - tile 0.6%, top 1.8%
      - passes at both levels
    * - Static drop at 1.25 x peak
      - stack 3.0%, top 2.25%, tile 0.75%
-     - stack 2.481% VDD and 2.656% VSS, top 1.714% and 1.905%, tile 0.767% and 0.751% (over)
+     - stack 2.449% VDD and 2.624% VSS, top 1.683% and 1.873%, tile 0.767% and 0.751% (over)
    * - Idle power
      - at most 15% of full load
-     - 6.94% (9.891 mW against 142.561 mW, TT, extracted)
+     - 7.00% (9.897 mW against 141.294 mW, TT, extracted)
    * - Power at the workload
      -
-     - tile 7.73 mW, cluster 81.68 mW (TT)
+     - tile 7.73 mW, cluster 80.42 mW (TT)
    * - LVS, DRC, routing, parasitics, gate simulation, rtl, equiv
      - pass
      - pass
@@ -124,31 +120,25 @@ Open items
      - Cause
      - Fix and its trial
    * - ``dfc_cluster`` setup
-     - -103.1 ps at SS on 12,556 endpoints, port inputs into deskew storage
-     - the ECO read its constraints before its clock balance moved the register that the port budgets count
-       from, and its hold repair padded the port paths with 1,832 buffers
-     - ``d33a477`` reads them again after the balance. Its edit stage on a copy of the routed cluster leaves
-       setup +13.1 ps and FF hold +10.0 ps with 438 hold buffers, not yet routed
-   * - ``dfc_cluster`` hold
-     - -2.0 ps at FF on one scan link inside a deskew buffer
-     - repaired against the same stale reference
-     - as setup
-   * - ``dfc_cluster`` port skew
-     - the head flop of chain 13, 89.6 ps before the mean at SS
-     - its scan input is a port, and its clock leaf lies outside the groups that the ECO balances
-     - none yet
-   * - ``dfc_cluster`` crossings
-     - 16 unlisted crossings from ``scan_in`` into the tiles' scan inputs
-     - the functional false path makes sign-off take those inputs as asynchronous
-     - a ``static`` entry (``d33a477``) passes the crossings check on this run's layout
+     - -4.7 ps at SS on 1 endpoint (``u_config_bus.config_address[1]`` to ``u_top_registers.south_read[3]``)
+     - the ECO's whole re-route cost the path at least 17.8 ps against its edit stage's +13.1 ps
+     - the ECO keeps 25 ps of setup in hand (hold repair down to 20 ps); its edit stage on a copy of the routed
+       cluster leaves +22.4 ps, not yet routed
+   * - ``dfc_cluster`` slew
+     - 2 pins over 320 ps (347.4 and 331.7 ps at SS)
+     - the same re-route grew their nets' slew by up to 20% over the edit stage's 10% margin
+     - the ECO keeps 25% of slew in hand, not yet routed
    * - flat timing (the project's check)
-     - -297.8 ps at SS from ``scan_in[12]`` into a tile
-     - the false path names the tiles' pins with ``-to``, which a flat netlist does not treat as endpoints
-     - none yet
+     - -4.7 ps at SS, the sign-off path above
+     - as setup
+     - as setup
    * - drop map (the project's check)
      - tile 0.767% VDD and 0.751% VSS at 1.25 x peak against its 0.75% share
-     - the tile's clock delay buffers
-     - none yet
+     - the tile's clock root buffers beside its clock pin, whose current runs up to 2.7 um along the M1 and M2
+       rails to an M5 strap
+     - ``a51835a`` puts the tile's M5 straps every 2.7 um: the tile's own study falls from 0.757% to 0.357% and
+       the tile signs off; the cluster on the new tile needed the pack fix of ``a8a5f30`` (tree stage -29.0 ps),
+       neither routed
 
 The release is signed off only when one clean ``make signoff`` gives SIGNOFF PASS at both levels, followed by
 ``signoff run --release`` at each, and the project's own checks pass.

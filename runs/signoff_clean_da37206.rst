@@ -173,4 +173,31 @@ On the same databases: four-state run, scan shift of both levels (4 tile chains 
 the scan false-path proof, both floorplan checks and the abstract check pass. Flat timing fails at the slow
 corner with the sign-off path and figure (-4.7 ps) and passes at the fast one. The power ratio passes: full
 load 141.3 mW, idle 9.9 mW, 7.00% against 15% (typical corner, extracted, 100% of pins from the dump). The
-drop maps at 1.25 times peak: see below.
+drop maps at 1.25 times peak fail on the tile alone:
+
+::
+
+   ir_map: dfc_cluster VDD 1.683% is within its 2.25% at 1.25 times peak
+   ir_map: dfc_cluster VSS 1.873% is within its 2.25% at 1.25 times peak
+   ir_map: dfc_tile VDD 0.767% is over its 0.75% at 1.25 times peak
+   ir_map: dfc_tile VSS 0.751% is over its 0.75% at 1.25 times peak
+   ir_map: VDD stack 2.449% against 3.0%
+   ir_map: VSS stack 2.624% against 3.0%
+
+The tile's figure is the one that ``a51835a`` addresses (:doc:`tile_grid_pitch`, section Clock root). Maps:
+``runs/ir_dfc_cluster_7_eco_VDD.png`` and ``_VSS.png`` (this run), ``runs/ir_dfc_tile_6_final_VDD.png`` and
+``_VSS.png`` (unchanged, the same tile). ``runs/dfc_cluster_7_eco.png`` shows this run's routed cluster, units
+by colour.
+
+``make signoff`` ended with status 2 at 01:14 UTC, as its failing checks require: 6 h 8 min in all, with two
+tile builds and several trials sharing the machine.
+
+What it decided
+---------------
+
+- The fixed ECO works on a clean build: port skew and hold close, setup goes from -103.1 ps on 12,556
+  endpoints to -4.7 ps on one, and flat timing agrees with sign-off to the picosecond.
+- What is left is the whole re-route's drift from the edit stage (a few picoseconds of setup, two slew pins);
+  the ECO's margins now allow for it.
+- The tile's drop share is the last open item of the project's own checks; its fix changes the tile and so
+  needs the next clean run.

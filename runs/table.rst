@@ -616,3 +616,14 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - 4606
      - 57%
      - a51835a
+   * - :doc:`signoff_clean_da37206`
+     - dfc_tile, dfc_cluster
+     - clean make signoff from an empty build; tile SIGNOFF PASS, cluster SIGNOFF FAIL (26 passed: setup, 2 slew pins)
+     - cluster -4.7, tile +13.4
+     - cluster -4.7
+     - cluster +3.3 (FF), tile +8.6 (FF)
+     - 0 (global route)
+     - 0
+     - 8912 (top)
+     - 
+     - da37206

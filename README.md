@@ -10,68 +10,60 @@ register ring node on its own clock, and the root clock-gate control.
 ![Routed cluster](runs/dfc_cluster_7_eco.png)
 
 The cluster after its ECO and whole new route: eight tiles with the top's deskew buffers, stall groups and
-control block in the bands around them, units by colour (run record `runs/signoff_working_8e9c781.rst`).
+control block in the bands around them, units by colour (run record `runs/signoff_clean_da37206.rst`).
 
 ## Status
 
-Latest work (not yet in a clean run): `a51835a` halves the tile's M5 strap pitch to 2.7 um, which takes the
-tile's drop at its clock root from 0.757% to 0.357% in its own study, and adds a slew repair after the tile
-route stage's timing repair. The tile with both changes signs off in a work folder of its own (29 checks,
-setup +16.8 ps, hold +8.5 ps), and its abstracts are committed. The cluster built on the new tile reads
-setup -492.8 ps at its tree stage on `stall_west_in[1]`, because one stall gate of the west group is placed at
-the east edge; the cause is open (`runs/tile_grid_pitch.rst`, sections Clock root and Cluster on the new tile).
-A clean `make signoff` of `da37206` (the commit before) ran from 19:06 UTC on 2026-12-22
-(`runs/signoff_clean_da37206.rst`); the figures below are still those of the working run of `8e9c781` until
-its verdicts are recorded.
-
 Release 1.0 is delivered but the design is not signed off: `dfc_tile` passes sign-off, `dfc_cluster` does
-not. The release notes (`doc/release_notes.rst`) list each open item with its figure and cause. The figures
-below come from the working `make signoff` of commit `8e9c781` with 12 threads and the locked limits beside it
-(run record `runs/signoff_working_8e9c781.rst`). It is not a clean run. The tile's stages were taken by their
-content hashes from the clean run of `5b2dbad`, and the cluster's stages up to `6_final` from the clean run of
-`9c474eb`, stopped once its final stage was written. The two commits differ only in the functional
-constraints, the project's checks and the documents, which none of those stages reads. The ECO, both sign-off
-runs and the project's checks ran anew. A clean `make signoff` of `fc4bd35` from an empty build folder
-(`runs/signoff_clean_fc4bd35.rst`) repeated the tile's figures below exactly, SIGNOFF PASS with 28 checks, and
-was stopped in the ECO's detailed route, which could not end within the session. Its ECO edit stage repeated
-the earlier trial exactly. No clean run has signed off the cluster.
+not. The figures below come from the clean `make signoff` of commit `da37206`: a fresh clone, an empty build
+folder, 12 threads and the locked limits beside it, 19:06 UTC on 2026-12-22 to 01:14 (run record
+`runs/signoff_clean_da37206.rst`). Later commits change the tile's grid, the cluster's unit packing and the
+ECO's margins (below); no clean run covers them yet.
 
-- `dfc_tile`: SIGNOFF PASS, 28 checks (setup +13.4 ps, hold +8.6 ps, 7.73 mW at the workload, drop 0.33% and
-  0.35% against 0.6%, mutants 28 of 30 and 19 of 20), and SIGNOFF PASS with `--release` (29 checks).
-- `dfc_cluster` at its ECO stage (`7_eco`): SIGNOFF FAIL, 23 checks passed, among them bench, coverage,
-  mutants, LVS, DRC, routing, parasitics, power (81.68 mW at the workload), drop, rtl and equiv (the tiles' scan
-  inputs now match the RTL), electrical (no slew pin over), clock slew, sdc, exceptions, gatesim of the layout
-  netlist, levels and the die-area goal (98,337 um2 against 98,400 um2). Open:
-  - setup -103.1 ps at SS on 12,556 endpoints, port inputs into deskew storage behind up to ten hold buffers.
-    The ECO read its constraints before its clock balance moved the register that the port budgets count
-    from, so its hold repair padded the port paths with 1,832 buffers. `d33a477` reads them again after the
-    balance: on a copy of this run's routed cluster the ECO's edit stage then leaves setup +13.1 ps and FF hold
-    +10.0 ps with 438 hold buffers, not yet routed or signed off;
-  - hold -2.0 ps at FF on one scan link inside a deskew buffer, repaired against the same stale reference;
-  - port skew: 1 of 12,606 port registers over, the head flop of chain 13, 89.6 ps before the mean at SS. Every
-    deskew storage register now stands within the limit after the ECO's balance (130 over before);
-  - crossings: the new functional false path of the core scan inputs into the tiles makes sign-off take those
-    inputs as asynchronous. The `static` entry of `d33a477` passes `--only crossings` on this run's layout.
-- The project's own checks: four-state run, scan shift of both levels, the scan false-path proof, both
-  floorplan checks, the abstract check and the power ratio (6.94% against 15%) pass. Flat timing fails: it
-  still times the scan-input paths that the false path names only at the tiles' pins (-297.8 ps), and reads
-  the same -2.0 ps FF hold as sign-off. The drop maps at 1.25 x peak put the stack at 2.481% VDD and 2.656% VSS
-  against 3%, but the tile's 0.767% and 0.751% stand just over its 0.75% share.
+- `dfc_tile`: SIGNOFF PASS, 28 checks (setup +13.4 ps, hold +8.6 ps, 7.73 mW at the workload, drop 0.330% and
+  0.351% against 0.6%).
+- `dfc_cluster` at its ECO stage (`7_eco`): SIGNOFF FAIL, 26 checks passed, among them bench, coverage,
+  mutants, LVS, DRC, routing, parasitics, power (80.42 mW at the workload), drop, rtl, equiv, crossings, every
+  clock item (port skew and clock slew included), sdc, exceptions, gatesim, levels and the die-area goal
+  (98,337 um2 against 98,400 um2). Hold passes at +3.3 ps (FF). Open:
+  - setup -4.7 ps at SS on 1 of 30,918 endpoints (`u_config_bus.config_address[1]` to
+    `u_top_registers.south_read[3]`): the ECO's edit stage left +13.1 ps, and its whole re-route cost the path
+    at least 17.8 ps;
+  - slew: 2 pins over 320 ps (347.4 and 331.7 ps at SS), grown by the same re-route from the edit stage's 10%
+    margin.
+- The project's own checks on the same databases: four-state run, scan shift of both levels, the scan
+  false-path proof, both floorplan checks, the abstract check and the power ratio (7.00% against 15%) pass.
+  Flat timing agrees with sign-off (slow setup -4.7 ps on the same path, fast corner passes; the scan-input
+  false path holds in its flat form). The drop maps at 1.25 x peak put the stack at 2.449% VDD and 2.624% VSS
+  against 3% and the top within its 2.25%, but the tile's 0.767% and 0.751% stand over its 0.75% share.
 
-Every item that does not pass stands in `signoff/pending` with its figure from that run. CI passed in a fresh
-clone with an empty HOME at `8e9c781` (15 passed, 0 failed, 22 minutes at 2 threads) and at `d33a477` (15 passed, 0 failed, 13 minutes at 4 threads), and at `f137c80` (15 passed, 0 failed, 27 minutes
-beside a flow run).
+Changes after that run, not yet in a clean run:
+
+- `a51835a`: the tile's M5 straps every 2.7 um in place of 5.4 um, which takes the tile's drop at its clock
+  root from 0.757% to 0.357% in its own study, and a slew repair after the tile route stage's timing repair.
+  The tile with both signs off in a work folder of its own (29 checks, setup +16.8 ps, hold +8.5 ps, drop
+  0.184%), and its abstracts are committed (`runs/tile_grid_pitch.rst`, section Clock root).
+- `a8a5f30`: the cluster's unit packing takes out the timing-driven placement's buffers by the name that this
+  OpenROAD gives them and treats nets behind a port buffer as port nets. On the new tile's views a stall gate
+  of the west group had been packed into the east box (tree stage -492.8 ps); with the fix the tree stage
+  reads -29.0 ps on placement parasitics, not routed (same record, section Cluster on the new tile).
+- The ECO keeps 25% of slew and 25 ps of setup in hand, and its hold repair spends setup down to 20 ps; an
+  edit stage on a copy of the clean run's routed cluster then leaves setup +22.4 ps and FF hold +10.0 ps, not
+  routed.
+
+Every item that does not pass stands in `signoff/pending` with its figure from the clean run. CI passed in a
+fresh clone with an empty HOME at `f19f4f4` (15 passed, 0 failed, 00:22 to 00:58 beside a flow run), after
+`8e9c781`, `d33a477` and `f137c80`.
 
 Known weaknesses:
 
-- The fixed ECO (`d33a477`) and its port-register step, which delays the clock pin of the head flop of chain 13,
-  have been judged only at the edit stage (`runs/signoff_clean_fc4bd35.rst`: setup +13.1 ps, FF hold +10.0 ps,
-  441 hold buffers), not routed or signed off.
-- Flat timing gives the scan-input false path through the tiles' pins since `49bcc0a`. It has run only as a
-  structural check at the tree stage of the clean run of `fc4bd35`, where no scan-input path led into a tile.
-  Its pin count fails on a tile netlist without scan inputs (`make flat-timing-bad`).
-- The tile's drop at 1.25 x peak (0.767% VDD) stands just over its 0.75% share at a few clock delay buffers;
-  the stack passes.
+- The tile's new grid, the pack fix and the ECO margins have not been routed together; the cluster on the new
+  tile has reached only its tree stage (-29.0 ps on placement parasitics, 4 threads).
+- The tile's drop at 1.25 x peak (0.767% VDD) stands over its 0.75% share at its clock root buffers in every
+  clean run so far; the fix (`a51835a`) is judged by the tile's own study and its sign-off only, since the
+  project's map needs the cluster's workload dump on the new tile.
+- The ECO's whole re-route moves wires that its edit stage has timed, so its result can only be judged after
+  routing; the new margins rest on one run's drift.
 - A tile's stall outputs drive weakly (about 72 ps into 11.5 fF at SS); the top buffers each tile-to-tile stall
   link rather than the tile driving harder.
 - The stitch script's comment that the tile's functional view has no timing on its scan inputs is wrong (the
@@ -86,9 +78,9 @@ Known weaknesses:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +13.4 ps, hold +8.6 ps at FF, extracted | `runs/signoff_working_8e9c781.rst` |
-| Core clock, cluster | 943 ps | setup -103.1 ps at SS (12,556 deskew port endpoints behind the ECO's hold buffers; fixed at its cause in `d33a477`, not yet routed), hold -2.0 ps at FF on 1 endpoint | `runs/signoff_working_8e9c781.rst` |
-| Core clock, flat | 943 ps | slow setup -297.8 ps on the excepted scan-input paths, fast hold -2.0 ps as sign-off; out of a tile +168.7 ps, inside a tile hold +8.6 ps | `runs/signoff_working_8e9c781.rst` |
+| Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +13.4 ps, hold +8.6 ps at FF, extracted | `runs/signoff_clean_da37206.rst` |
+| Core clock, cluster | 943 ps | setup -4.7 ps at SS on 1 endpoint (re-route drift; ECO margins raised since, not routed), hold +3.3 ps at FF | `runs/signoff_clean_da37206.rst` |
+| Core clock, flat | 943 ps | slow setup -4.7 ps, the sign-off path; fast setup +175.7 ps, hold +3.3 ps; into a tile +59.3 ps, inside a tile hold +8.6 ps at FF | `runs/signoff_clean_da37206.rst` |
 | Throughput | 8 x LANES = 128 MACs per cycle, 1 word per port per cycle | 128 MACs per cycle, 1.0 word per port per cycle | bench run `test=workload` |
 | Freeze latency | at most 5 cycles | 2 edges after a boundary stall, asserted | bench run `test=edge_stall` |
 | Hop latency | at most 4 cycles | 2 in the cluster, 4 across an edge, asserted | bench run `test=hop_latency` |
@@ -97,14 +89,14 @@ Known weaknesses:
 | Top cells | about 27,500 (specification, section Size of the top; 14,000 in the statement of work) | 29,267 | cluster synthesis of `8e9c781` |
 | Channels | at most 10 um | 9.77 and 8.91 um | cluster floorplan |
 | Routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile routed on M2 to M6, cluster on M2 to M7 with M8 and M9 power, 0 router violations | sign-off runs |
-| Static IR drop | 3% per rail at 1.25 x peak, split 0.6% tile and 1.8% top at peak | sign-off at the workload passes at both levels; own maps at 1.25 x peak: stack 2.481% VDD and 2.656% VSS, top 1.714% and 1.905% within 2.25%, tile 0.767% and 0.751% over its 0.75% (fail) | `runs/signoff_working_8e9c781.rst` |
-| Idle power | at most 15% of full load | 6.94% (9.891 mW against 142.561 mW, routed, TT) | `runs/signoff_working_8e9c781.rst` |
-| SLVT share | at most 35% of cells at each level | tile 8.4%, cluster 7.7%, routed | floorplan checks in `runs/signoff_working_8e9c781.rst` |
-| Power | | tile 7.73 mW, cluster 81.68 mW at the workload (TT, sign-off) | `runs/signoff_working_8e9c781.rst` |
-| Coverage | 90% of lines and branches | passes | `runs/signoff_working_8e9c781.rst` |
-| Mutants | 26 of 30 and 14 of 20 | tile 28 of 30 and 19 of 20; cluster passes, survivor 90 as before | `runs/signoff_working_8e9c781.rst` |
+| Static IR drop | 3% per rail at 1.25 x peak, split 0.6% tile and 1.8% top at peak | sign-off at the workload passes at both levels; own maps at 1.25 x peak: stack 2.449% VDD and 2.624% VSS, top 1.683% and 1.873% within 2.25%, tile 0.767% and 0.751% over its 0.75% (fail; tile study 0.357% after `a51835a`) | `runs/signoff_clean_da37206.rst` |
+| Idle power | at most 15% of full load | 7.00% (9.897 mW against 141.294 mW, routed, TT) | `runs/signoff_clean_da37206.rst` |
+| SLVT share | at most 35% of cells at each level | tile 8.4% (2,667 of 31,728), cluster 8.4% (3,725 of 44,463), routed | floorplan checks of `runs/signoff_clean_da37206.rst` |
+| Power | | tile 7.73 mW, cluster 80.42 mW at the workload (TT, sign-off) | `runs/signoff_clean_da37206.rst` |
+| Coverage | 90% of lines and branches | passes at both levels | `runs/signoff_clean_da37206.rst` |
+| Mutants | 26 of 30 and 14 of 20 | both levels pass; tile survivors 12, 22 and 94, cluster survivor 90, as before | `runs/signoff_clean_da37206.rst` |
 
-Figures above come from the working `make signoff` of `8e9c781` (`runs/signoff_working_8e9c781.rst`), and
+Figures above come from the clean `make signoff` of `da37206` (`runs/signoff_clean_da37206.rst`), and
 otherwise from the runs named beside them.
 
 ## Building
