@@ -206,7 +206,8 @@ After the run
 -------------
 
 - ``signoff run signoff/dfc_cluster.toml -D stage=7_eco --only electrical,slack,clocks`` with the updated
-  ``signoff/pending`` on the same databases: electrical and slack OPEN, each failing item under its pending row.
+  ``signoff/pending`` on the same databases: electrical and slack OPEN, each failing item under its pending row,
+  and clocks PASS (16 items) with the port-skew row gone.
 - ``make views-cluster NUM_CORES=4`` in the run's clone began to rebuild the cluster from synthesis, because
   the thread count is part of every stage's hash, and was stopped in its global placement. It overwrote the
   run's stages up to ``3_3_place_gp`` and their stamps, not ``6_final`` or ``7_eco``, so the cluster's views were

@@ -51,9 +51,10 @@ Changes after that run, not yet in a clean run:
   edit stage on a copy of the clean run's routed cluster then leaves setup +22.4 ps and FF hold +10.0 ps, not
   routed.
 
-Every item that does not pass stands in `signoff/pending` with its figure from the clean run. CI passed in a
-fresh clone with an empty HOME at `f19f4f4` (15 passed, 0 failed, 00:22 to 00:58 beside a flow run), after
-`8e9c781`, `d33a477` and `f137c80`.
+Every item that does not pass stands in `signoff/pending` with its figure from the clean run; with those rows
+a sign-off run of the same databases reads slack and electrical OPEN and clocks PASS. CI passed in a fresh
+clone with an empty HOME at `30c040a` (15 passed, 0 failed, 01:15 to 01:35) and at `f19f4f4`; later commits
+change only records.
 
 Known weaknesses:
 
