@@ -168,7 +168,9 @@ dict for {chain order} $segments {
 # otherwise, so that in functional mode the tile sees the port as the RTL has it. Without it, sign-off's rtl and
 # equiv checks found the tile scan inputs differing from the RTL (16 of 2,536 macro inputs on the layout of d41f019),
 # since a head flop's output carries its functional value there. The port's way through the selector is held off
-# by scan_en in shift mode, and the tile's functional view has no timing on its scan inputs.
+# by scan_en in shift mode. In functional mode the tile's view times the path from its scan input to its first
+# scan flop, and the cluster's functional constraints declare the path from the port false, as proven by
+# make scan-false-path.
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]

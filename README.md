@@ -51,10 +51,11 @@ Changes after that run, not yet in a clean run:
   edit stage on a copy of the clean run's routed cluster then leaves setup +22.4 ps and FF hold +10.0 ps, not
   routed.
 
-Every item that does not pass stands in `signoff/pending` with its figure from the clean run; with those rows
-a sign-off run of the same databases reads slack and electrical OPEN and clocks PASS. CI passed in a fresh
-clone with an empty HOME at `30c040a` (15 passed, 0 failed, 01:15 to 01:35) and at `f19f4f4`; later commits
-change only records.
+`signoff/pending` is empty from the commit that follows `5c7189d`, so that a sign-off run whose checks all pass
+can read SIGNOFF PASS (the command fails a check whose pending row no longer fails): the next clean run reads
+SIGNOFF FAIL wherever an item still fails, and its record lists each one. The rows of the clean run of `da37206`
+stand in its record. CI passed in a fresh clone with an empty HOME at `30c040a` (15 passed, 0 failed, 01:15 to
+01:35) and at `f19f4f4`.
 
 Known weaknesses:
 
@@ -67,8 +68,6 @@ Known weaknesses:
   routing; the new margins rest on one run's drift.
 - A tile's stall outputs drive weakly (about 72 ps into 11.5 fF at SS); the top buffers each tile-to-tile stall
   link rather than the tile driving harder.
-- The stitch script's comment that the tile's functional view has no timing on its scan inputs is wrong (the
-  view checks them); it stays until the next change to that script, which restarts the cluster's placement.
 - The bench cannot assert that every tile's `clock_enable` falls in the same cycle, because it reads only the
   cluster's ports. The equivalence of the enable register and its copy is argued in the specification
   (section Cluster top).
