@@ -231,7 +231,9 @@ as the RTL has it; sign-off's rtl and equiv checks compare the tiles' inputs in 
 Once the cluster's clock tree exists, ``cluster_post_cts.tcl`` orders the top's segments again by clock leaf
 (``scan_order.tcl``, with the settings in ``CLUSTER_SCAN_ORDER``) and writes the new order to
 ``4_cts_scan_chains.txt``, which the scan shift reads for every later stage. The tiles' enable register sits on
-an early tap, so it leaves the chains and takes its scan input from its own data input.
+an early tap, so it leaves the chains and takes its scan input from its own data input. Each segment ends on
+the flop nearest its scan output, and the buffer that drives the port alone is placed beside the port; the
+design repair that follows buffers the link from the last flop to it (:doc:`../runs/scan_out_ports`).
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~

@@ -627,3 +627,14 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - 8912 (top)
      - 
      - da37206
+   * - :doc:`scan_out_ports`
+     - dfc_cluster
+     - global route on a copy of the placed cluster of 8a80f49, 3 threads, scan port buffers moved beside their ports
+     - +25.6 (flow repair), +3.8 (sta)
+     - 0
+     - -1.1 (sta, SS)
+     - 0 (global route)
+     - not routed
+     -
+     -
+     - after 8a80f49

@@ -161,8 +161,11 @@ proc order_scan_segments {chains_in_path chains_out_path penalty tolerance label
             }
         }
         # The port takes the last flop's output through a buffer of its own, since that output also feeds logic and
-        # a port must not meet logic directly: the buffer that drives the port alone is kept, else one is added
-        # beside the port
+        # a port must not meet logic directly: the buffer that drives the port alone is kept, else one is added.
+        # Either way the buffer stands beside the port. A kept buffer had stood beside the tail of the order
+        # before the tree, and on the clean run of 8a80f49 the new tail of chain 13 lay at the north edge while
+        # that buffer stayed at the south edge, so the scan output ran down the die and back (setup -86.3 ps at
+        # global route, runs/scan_out_ports.rst).
         set old [$port getNet]
         set driver ""
         foreach iterm [$old getITerms] {
@@ -170,21 +173,25 @@ proc order_scan_segments {chains_in_path chains_out_path penalty tolerance label
         }
         set own_buffer [expr {$driver ne "" && [string match "BUF*" [[$driver getMaster] getName]]
                               && [llength [$old getITerms]] == 1}]
+        set box [$port getBBox]
+        set core [$block getCoreArea]
         if {$own_buffer} {
+            set buffer $driver
             set buffer_input [$driver findITerm A]
             if {[$buffer_input getNet] ne $previous} {
                 $buffer_input disconnect
                 $buffer_input connect $previous
             }
         } else {
-            set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
-            set buffer [odb::dbInst_create $block $master "scan_out_buffer_${chain}_$label"]
-            set box [$port getBBox]
-            set core [$block getCoreArea]
-            set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
-            set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] \
+                "scan_out_buffer_${chain}_$label"]
+        }
+        set master [$buffer getMaster]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        if {!$own_buffer} {
             set port_net [odb::dbNet_create $block "scan_out_${chain}_$label"]
             $port disconnect
             $port connect $port_net
