@@ -1,5 +1,5 @@
-Scan outputs beside their ports
-===============================
+Scan outputs beside their ports, scan links into a tile
+======================================================
 
 The clean run of ``8a80f49`` (:doc:`signoff_clean_8a80f49`) read setup -61.5 ps at global route in the flow's own
 repair, and the worst path was the scan output of chain 13. The path, timed by ``sta`` on that run's
@@ -73,3 +73,42 @@ of a 12-thread run), beside the run's detailed route:
      - +3.8 ps (operand_south_out_valid[0]), -1.1 ps
 
 The trial was not routed in detail. The fix is in the commit after ``8a80f49`` and needs a clean run.
+
+Scan links back into a tile
+---------------------------
+
+The ECO's edit stage of the same run left 8 pins over their slew limit, one on each tile: ``scan_in[1]`` at 62.1
+to 63.7 ps against the 60 ps that the tile's view sets on every input. Each tile's chain 0 continues into its
+chain 1 by a net from the tile's ``scan_out[0]`` to its ``scan_in[1]``, about 1 um away on the same edge, and the
+tile's view of ``a51835a`` gives that output pin 7.6 fF of its own (6.1 fF in the view before), so the edge at the
+input follows the tile's weak drive into about 9.5 fF. Neither the route stage's design repair nor the ECO's
+buffers a net that a tile drives. ``sta`` on the first trial's ``5_1_grt.odb`` read the same 8 pins at 63.3 to
+64.4 ps (func mode, slow corner); chain 2's link into ``scan_in[3]`` reads 15.6 to 16.6 ps.
+
+The tree stage now puts a buffer beside each tile scan input that a tile drives, as it does for the stall links
+between tiles (16 buffers). The trial's tree and global-route stages, run again from the same placed database with
+both fixes (3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first trial (port buffers only)
+     - second trial (with the scan link buffers)
+   * - ``scan_in[1]`` of the eight tiles (sta, func, slow)
+     - 63.3 to 64.4 ps, all 8 over 60 ps
+     - 19.8 to 21.3 ps
+   * - slew and capacitance violators (sta, func, slow)
+     - 8
+     - 0
+   * - flow repair's final setup WNS (its 30 ps margin), hold buffers
+     - +25.6 ps, 1
+     - +25.5 ps, 1
+   * - ``sta``, func, slow corner: setup, hold
+     - +3.8 ps, +14.8 ps
+     - +8.4 ps, +15.2 ps
+   * - wire length, overflow
+     - 602,212 um, 0
+     - 602,357 um, 0
+
+Not routed in detail.

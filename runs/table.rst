@@ -638,3 +638,14 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      -
      -
      - after 8a80f49
+   * - :doc:`scan_out_ports` (section Scan links back into a tile)
+     - dfc_cluster
+     - global route on the same copy, 3 threads, with the port buffers beside their ports and a buffer on each tile-to-tile scan input
+     - +25.5 (flow repair), +8.4 (sta)
+     - 0
+     - +15.2 (sta, SS)
+     - 0 (global route)
+     - not routed
+     -
+     -
+     - after 8a80f49

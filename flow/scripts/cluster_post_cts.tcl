@@ -126,6 +126,22 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name==dfc_tile" *] -fi
 }
 puts "Stall links: $stall_links tile-to-tile inputs buffered"
 
+# Buffer the scan links from a tile back into itself
+# Each tile's chain 0 continues into its chain 1, and chain 2 into chain 3, by a net from the tile's scan output to
+# its own scan input beside it. The view gives the output pin of chain 0 7.6 fF of its own on the tile of a51835a
+# (6.1 fF before), so the input reads 62 to 64 ps against its limit of 60 ps at the slow corner, and neither the
+# route stage's nor the ECO's design repair buffers a net that a tile drives (the ECO of 8a80f49 left all eight
+# inputs over, runs/signoff_clean_8a80f49.rst). A buffer beside each input gives it the buffer's edge.
+set scan_links 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name==dfc_tile" *] -filter "direction==input"] {
+    if {![string match scan_in* [get_property $pin lib_pin_name]]} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne "dfc_tile"} continue
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -buffer_name scan_link -net_name scan_link_net
+    incr scan_links
+}
+puts "Scan links: $scan_links tile-to-tile scan inputs buffered"
+
 # Order the top's scan segments by clock leaf
 # The segments were stitched by location before the tree, and the enable register on its early tap leaves the chains.
 source flow/scripts/scan_order.tcl
