@@ -11,12 +11,14 @@ multiply-accumulate lanes. The top holds the stall tree, twelve deskew buffers, 
 root clock-gate control.
 
 The design is not signed off. ``dfc_tile`` passes sign-off and ``dfc_cluster`` does not. This release is made
-from the clean ``make signoff`` of commit ``da37206``: a fresh clone, an empty build folder, 12 threads and the
-locked limits beside it (:doc:`../runs/signoff_clean_da37206`). Its cluster, at the ECO stage (``7_eco``),
-misses setup by 4.7 ps on one endpoint and the slew limit on two pins, and the tile misses its share of the
-drop in the project's own map. Commits after ``da37206`` change the tile's power grid, the cluster's unit
-packing and the ECO's margins to fix these, and none of them has been through a whole run. Every check that
-fails stands in ``signoff/pending`` with its figure and cause, and the section Open items below repeats them.
+from the clean ``make signoff`` of commit ``8a80f49``: a fresh clone, an empty build folder, 12 threads and the
+locked limits beside it (:doc:`../runs/signoff_clean_8a80f49`). Its cluster, at the ECO stage (``7_eco``),
+misses setup by 9.5 ps on one scan output, hold by 3.2 to 4.6 ps on one stall input, and the slew limit on 12
+pins; two input ports lack their buffer. Every project check passes but flat timing, which fails with the same
+two paths. Commits after ``8a80f49`` fix the scan output and the tiles' scan links at their cause (judged at
+global route, not yet routed); the two port buffers and one tile-driven net are still open. The section Open
+items below gives each miss with its figure and cause. ``signoff/pending`` is empty, so a sign-off run reads
+SIGNOFF FAIL rather than OPEN.
 
 What is delivered
 -----------------
@@ -54,14 +56,14 @@ Rebuilding
 
 Every result is rebuilt from the checkout and the installed tools. ``make signoff NUM_CORES=12`` builds both
 levels to GDS, the cluster's ECO included, runs ``signoff run --record`` at each level and then the project's
-own checks. From an empty build folder it took 6 h 8 min at 12 threads for ``da37206``, with other work sharing the
-machine, most of it in the two detailed routes of the cluster. ``make views`` then writes the views from the
+own checks. From an empty build folder it took 6 h 12 min at 12 threads for ``8a80f49``, with two 3-thread trials
+beside it, most of it in the two detailed routes of the cluster (about 2 hours each). ``make views`` then writes the views from the
 same databases. A stage is redone only when the content of its inputs changes.
 
 Figures against the targets
 ---------------------------
 
-Every figure comes from the clean run of ``da37206`` unless named otherwise.
+Every figure comes from the clean run of ``8a80f49`` unless named otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -71,16 +73,17 @@ Every figure comes from the clean run of ``da37206`` unless named otherwise.
      - Measured
    * - Core clock, tile
      - 943 ps at SS, hold at FF
-     - setup +13.4 ps, hold +8.6 ps
+     - setup +16.8 ps, hold +8.5 ps
    * - Core clock, cluster
-     - 943 ps at SS, hold at FF
-     - setup -4.7 ps at SS on 1 of 30,918 endpoints, hold +3.3 ps at FF
+     - 943 ps at SS, hold at every corner
+     - setup -9.5 ps at SS on 1 of 874 output endpoints; hold -3.2 ps (SS), -4.6 ps (TT), -3.6 ps (FF) on 1 or 2
+       of 30,861 endpoints
    * - Port-register skew
      - 47.15 ps at SS
-     - every port register within the limit
+     - 31.1 ps; every port register within the limit
    * - Slew
-     - 0.32 ns
-     - tile: no pin over; cluster: 2 pins over (347.4 and 331.7 ps at SS)
+     - 0.32 ns, and 60 ps at the tile's inputs
+     - tile: no pin over; cluster: 12 pins over at SS (worst 353.3 ps; the tiles' ``scan_in[1]`` at 62.0 to 63.6 ps)
    * - Throughput
      - 128 MACs per cycle, 1 word per port per cycle
      - 128 MACs per cycle, 1.0 word per port per cycle (bench, both levels' goals pass)
@@ -92,20 +95,20 @@ Every figure comes from the clean run of ``da37206`` unless named otherwise.
      - 8.910 and 9.774 µm
    * - SLVT share
      - at most 35% of cells at each level
-     - tile 8.4%, cluster 8.4%
+     - tile 8.4%, cluster 8.5%
    * - Static drop in sign-off, at the workload
      - tile 0.6%, top 1.8%
-     - passes at both levels
+     - tile 0.184%, cluster 1.062%
    * - Static drop at 1.25 x peak
      - stack 3.0%, top 2.25%, tile 0.75%
-     - stack 2.449% VDD and 2.624% VSS, top 1.683% and 1.873%, tile 0.767% and 0.751% (over)
+     - stack 2.032% VDD and 2.127% VSS, top 1.619% and 1.698%, tile 0.413% and 0.429%
    * - Idle power
      - at most 15% of full load
-     - 7.00% (9.897 mW against 141.294 mW, TT, extracted)
+     - 6.93% (9.825 mW against 141.865 mW, TT, extracted)
    * - Power at the workload
      -
-     - tile 7.73 mW, cluster 80.42 mW (TT)
-   * - LVS, DRC, routing, parasitics, gate simulation, rtl, equiv
+     - tile 7.76 mW, cluster 80.82 mW (TT)
+   * - LVS, DRC, routing, parasitics, gate simulation, rtl, equiv, clocks
      - pass
      - pass
 
@@ -119,26 +122,30 @@ Open items
      - Figure
      - Cause
      - Fix and its trial
-   * - ``dfc_cluster`` setup
-     - -4.7 ps at SS on 1 endpoint (``u_config_bus.config_address[1]`` to ``u_top_registers.south_read[3]``)
-     - the ECO's whole re-route cost the path at least 17.8 ps against its edit stage's +13.1 ps
-     - the ECO keeps 25 ps of setup in hand (hold repair down to 20 ps); its edit stage on a copy of the routed
-       cluster leaves +22.4 ps, not yet routed
+   * - ``dfc_cluster`` setup, flat timing
+     - -9.5 ps at SS on ``scan_out[13]`` (1 endpoint)
+     - the scan order after the tree kept the output's port buffer at the south edge beside the chain's old last
+       flop, while the chain now ended in the north band; the ECO recovered it only to -1.2 ps
+     - ``97273be`` places that buffer beside its port: +25.6 ps in the flow's repair at global route, 1 hold
+       buffer against 991, not routed (:doc:`../runs/scan_out_ports`)
+   * - ``dfc_cluster`` hold, flat timing
+     - -3.2 to -4.6 ps on ``stall_south_in[0]`` to ``u_stall_south.enabled_stall[0]`` at every corner
+     - the port has no input buffer (next row), so its short wire meets a late capture clock, and the whole
+       re-route took the path below the ECO's 10 ps hold margin
+     - open
+   * - ``dfc_cluster`` electrical, port buffers
+     - ``stall_south_in[0]`` and ``stall_north_in[3]`` meet logic directly
+     - the pack fix of ``a8a5f30`` takes out the timing-driven placement's ``wire*`` buffers; on these two ports
+       such a buffer stood in place of the port buffer, and nothing restores it
+     - open
    * - ``dfc_cluster`` slew
-     - 2 pins over 320 ps (347.4 and 331.7 ps at SS)
-     - the same re-route grew their nets' slew by up to 20% over the edit stage's 10% margin
-     - the ECO keeps 25% of slew in hand, not yet routed
-   * - flat timing (the project's check)
-     - -4.7 ps at SS, the sign-off path above
-     - as setup
-     - as setup
-   * - drop map (the project's check)
-     - tile 0.767% VDD and 0.751% VSS at 1.25 x peak against its 0.75% share
-     - the tile's clock root buffers beside its clock pin, whose current runs up to 2.7 um along the M1 and M2
-       rails to an M5 strap
-     - ``a51835a`` puts the tile's M5 straps every 2.7 um: the tile's own study falls from 0.757% to 0.357% and
-       the tile signs off; the cluster on the new tile needed the pack fix of ``a8a5f30`` (tree stage -29.0 ps),
-       neither routed
+     - 12 pins over at SS: behind ``stall_north_in[3]`` (353.3 ps), on ``tile_error[5]`` (340.8 ps), the eight
+       tiles' ``scan_in[1]`` (62.0 to 63.6 ps against 60 ps), one buffer input (321.1 ps)
+     - unbuffered port and tile-driven nets: OpenROAD's design repair does not buffer a net that a tile drives,
+       and the pack removed the buffers that had stood on ``tile_error[5]``; chain 0's output pin carries 7.6 fF
+       in the current tile's view
+     - ``ae97b8f`` buffers each tile scan input that a tile drives (19.8 to 21.3 ps at global route, not routed);
+       the port and ``tile_error[5]`` are open
 
 The release is signed off only when one clean ``make signoff`` gives SIGNOFF PASS at both levels, followed by
 ``signoff run --release`` at each, and the project's own checks pass.

@@ -627,6 +627,17 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - 8912 (top)
      - 
      - da37206
+   * - :doc:`signoff_clean_8a80f49`
+     - dfc_tile, dfc_cluster
+     - clean make signoff from an empty build; tile SIGNOFF PASS, cluster SIGNOFF FAIL (27 passed: setup on scan_out[13], hold and slew behind two unbuffered ports, tile scan links)
+     - cluster -9.5, tile +16.8
+     - cluster -9.5
+     - cluster -4.6 (TT), tile +8.5 (FF)
+     - 0 (global route)
+     - 0
+     - 8904 (top)
+     -
+     - 8a80f49
    * - :doc:`scan_out_ports`
      - dfc_cluster
      - global route on a copy of the placed cluster of 8a80f49, 3 threads, scan port buffers moved beside their ports

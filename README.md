@@ -10,64 +10,65 @@ register ring node on its own clock, and the root clock-gate control.
 ![Routed cluster](runs/dfc_cluster_7_eco.png)
 
 The cluster after its ECO and whole new route: eight tiles with the top's deskew buffers, stall groups and
-control block in the bands around them, units by colour (run record `runs/signoff_clean_da37206.rst`).
+control block in the bands around them, units by colour (run record `runs/signoff_clean_8a80f49.rst`).
 
 ## Status
 
 Release 1.0 is delivered but the design is not signed off: `dfc_tile` passes sign-off, `dfc_cluster` does
-not. The figures below come from the clean `make signoff` of commit `da37206`: a fresh clone, an empty build
-folder, 12 threads and the locked limits beside it, 19:06 UTC on 2026-12-22 to 01:14 (run record
-`runs/signoff_clean_da37206.rst`). Later commits change the tile's grid, the cluster's unit packing and the
-ECO's margins (below); no clean run covers them yet.
+not. The figures below come from the clean `make signoff` of commit `8a80f49`: a fresh clone, an empty build
+folder, 12 threads and the locked limits beside it, 02:41 to 08:53 UTC on 2026-12-23 (run record
+`runs/signoff_clean_8a80f49.rst`). It is the first run of the tile's 2.7 um M5 straps, the cluster pack fix and
+the ECO's larger margins together. `signoff/pending` is empty at that commit, so every miss reads as a failure.
 
-- `dfc_tile`: SIGNOFF PASS, 28 checks (setup +13.4 ps, hold +8.6 ps, 7.73 mW at the workload, drop 0.330% and
-  0.351% against 0.6%).
-- `dfc_cluster` at its ECO stage (`7_eco`): SIGNOFF FAIL, 26 checks passed, among them bench, coverage,
-  mutants, LVS, DRC, routing, parasitics, power (80.42 mW at the workload), drop, rtl, equiv, crossings, every
-  clock item (port skew and clock slew included), sdc, exceptions, gatesim, levels and the die-area goal
-  (98,337 um2 against 98,400 um2). Hold passes at +3.3 ps (FF). Open:
-  - setup -4.7 ps at SS on 1 of 30,918 endpoints (`u_config_bus.config_address[1]` to
-    `u_top_registers.south_read[3]`): the ECO's edit stage left +13.1 ps, and its whole re-route cost the path
-    at least 17.8 ps;
-  - slew: 2 pins over 320 ps (347.4 and 331.7 ps at SS), grown by the same re-route from the edit stage's 10%
-    margin.
+- `dfc_tile`: SIGNOFF PASS, 28 checks (setup +16.8 ps, hold +8.5 ps, 7.76 mW at the workload, drop 0.184% and
+  0.184% against 0.6%).
+- `dfc_cluster` at its ECO stage (`7_eco`): SIGNOFF FAIL, 27 checks passed, among them bench, coverage,
+  mutants, LVS, DRC, routing, parasitics, power (80.82 mW at the workload), drop (1.062% against 1.8%), rtl,
+  equiv, crossings, gatesim, every clock item (port-register skew 31.1 ps against 47.15 ps, clock slew 34.0 ps),
+  sdc, exceptions, levels and the die-area goal (98,337 um2 against 98,400 um2). Failed, each with its cause:
+  - setup -9.5 ps at SS on 1 endpoint, `gen_deskew[2].u_deskew.read_data[57]` to `scan_out[13]`: the scan
+    order after the tree left that output's port buffer at the south edge beside the chain's old last flop, so
+    the path ran down the die and back (-61.5 ps at global route; the ECO brought it to -1.2 ps). Fixed in
+    `97273be`.
+  - hold -3.2 to -4.6 ps on 1 or 2 endpoints at every corner, `stall_south_in[0]` to
+    `u_stall_south.enabled_stall[0]`, and the electrical check's port-buffer item: `stall_south_in[0]` and
+    `stall_north_in[3]` meet logic with no buffer. The pack fix of `a8a5f30` takes out the timing-driven
+    placement's `wire*` buffers, and on these two ports such a buffer stood in place of the port buffer. Open.
+  - slew: 12 pins over at SS. The NAND2 behind the unbuffered `stall_north_in[3]` (353.3 ps); two loads of
+    `tile_error[5]` (340.8 ps), which a tile drives across the die with no buffer since the same removal (no
+    design repair buffers a net that a tile drives); the eight tiles' `scan_in[1]` (62.0 to 63.6 ps against the
+    tile view's 60 ps, fixed in `ae97b8f`); one buffer input at 321.1 ps. Open except the scan inputs.
 - The project's own checks on the same databases: four-state run, scan shift of both levels, the scan
-  false-path proof, both floorplan checks, the abstract check and the power ratio (7.00% against 15%) pass.
-  Flat timing agrees with sign-off (slow setup -4.7 ps on the same path, fast corner passes; the scan-input
-  false path holds in its flat form). The drop maps at 1.25 x peak put the stack at 2.449% VDD and 2.624% VSS
-  against 3% and the top within its 2.25%, but the tile's 0.767% and 0.751% stand over its 0.75% share.
+  false-path proof, both floorplan checks and the abstract check pass. Flat timing agrees with sign-off to the
+  tenth of a picosecond on both failing paths (slow setup -9.5 ps, hold -3.2 ps; fast hold -3.6 ps) and fails
+  with them. The power ratio passes (6.93% against 15%), and the drop maps at 1.25 x peak pass at every level:
+  stack 2.032% VDD and 2.127% VSS against 3%, top 1.619% and 1.698% within 2.25%, tile 0.413% and 0.429% within
+  its 0.75% share (the tile's 2.7 um straps).
 
 Changes after that run, not yet in a clean run:
 
-- `a51835a`: the tile's M5 straps every 2.7 um in place of 5.4 um, which takes the tile's drop at its clock
-  root from 0.757% to 0.357% in its own study, and a slew repair after the tile route stage's timing repair.
-  The tile with both signs off in a work folder of its own (29 checks, setup +16.8 ps, hold +8.5 ps, drop
-  0.184%), and its abstracts are committed (`runs/tile_grid_pitch.rst`, section Clock root).
-- `a8a5f30`: the cluster's unit packing takes out the timing-driven placement's buffers by the name that this
-  OpenROAD gives them and treats nets behind a port buffer as port nets. On the new tile's views a stall gate
-  of the west group had been packed into the east box (tree stage -492.8 ps); with the fix the tree stage
-  reads -29.0 ps on placement parasitics, not routed (same record, section Cluster on the new tile).
-- The ECO keeps 25% of slew and 25 ps of setup in hand, and its hold repair spends setup down to 20 ps; an
-  edit stage on a copy of the clean run's routed cluster then leaves setup +22.4 ps and FF hold +10.0 ps, not
-  routed.
+- `97273be`: the tree stage's scan order places the buffer that drives a scan output alone beside its port. A
+  tree and global-route trial on a copy of the run's placed cluster reads +25.6 ps in the flow's repair and 1 hold
+  buffer against the run's 991 (`runs/scan_out_ports.rst`).
+- `ae97b8f`: the tree stage puts a buffer beside each tile scan input that a tile drives, as it does for the
+  stall links. The second trial reads 19.8 to 21.3 ps on the tiles' `scan_in[1]` and no slew or capacitance
+  violator at global route (same record). Neither trial was routed.
 
-`signoff/pending` is empty from the commit that follows `5c7189d`, so that a sign-off run whose checks all pass
-can read SIGNOFF PASS (the command fails a check whose pending row no longer fails): the next clean run reads
-SIGNOFF FAIL wherever an item still fails, and its record lists each one. The rows of the clean run of `da37206`
-stand in its record. CI passed in a fresh clone with an empty HOME at `30c040a` (15 passed, 0 failed, 01:15 to
-01:35) and at `f19f4f4`.
+The two port buffers and the tile-driven net are not fixed yet: the pack's `remove_buffers` on the 2,230
+`wire*` names reported 9,121 buffers removed, and its design repair afterwards does not buffer a net that a tile
+drives. That is the next change, to be judged at global route before the next clean run.
+
+CI passed in a fresh clone with an empty HOME at `97273be` and at `8a80f49` (15 passed, 0 failed each).
 
 Known weaknesses:
 
-- The tile's new grid, the pack fix and the ECO margins have not been routed together; the cluster on the new
-  tile has reached only its tree stage (-29.0 ps on placement parasitics, 4 threads).
-- The tile's drop at 1.25 x peak (0.767% VDD) stands over its 0.75% share at its clock root buffers in every
-  clean run so far; the fix (`a51835a`) is judged by the tile's own study and its sign-off only, since the
-  project's map needs the cluster's workload dump on the new tile.
 - The ECO's whole re-route moves wires that its edit stage has timed, so its result can only be judged after
-  routing; the new margins rest on one run's drift.
-- A tile's stall outputs drive weakly (about 72 ps into 11.5 fF at SS); the top buffers each tile-to-tile stall
-  link rather than the tile driving harder.
+  routing. With the larger margins it still cost the worst setup path 8.3 ps (-1.2 ps at the edit stage, -9.5 ps
+  signed off) and moved hold on the unbuffered stall port from at least +10 ps to -3.6 ps at FF.
+- A tile's outputs drive weakly: about 72 ps into 11.5 fF at SS on a stall output, and the view of the current
+  tile gives chain 0's scan output pin 7.6 fF of its own. OpenROAD's design repair does not buffer a net that a
+  tile drives, so the top buffers each tile-to-tile stall link and scan link explicitly at its tree stage, and
+  any other long net from a tile depends on buffers placed before the pack (`tile_error[5]` lost them).
 - The bench cannot assert that every tile's `clock_enable` falls in the same cycle, because it reads only the
   cluster's ports. The equivalence of the enable register and its copy is argued in the specification
   (section Cluster top).
@@ -78,9 +79,9 @@ Known weaknesses:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +13.4 ps, hold +8.6 ps at FF, extracted | `runs/signoff_clean_da37206.rst` |
-| Core clock, cluster | 943 ps | setup -4.7 ps at SS on 1 endpoint (re-route drift; ECO margins raised since, not routed), hold +3.3 ps at FF | `runs/signoff_clean_da37206.rst` |
-| Core clock, flat | 943 ps | slow setup -4.7 ps, the sign-off path; fast setup +175.7 ps, hold +3.3 ps; into a tile +59.3 ps, inside a tile hold +8.6 ps at FF | `runs/signoff_clean_da37206.rst` |
+| Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +16.8 ps, hold +8.5 ps, extracted | `runs/signoff_clean_8a80f49.rst` |
+| Core clock, cluster | 943 ps | setup -9.5 ps at SS on 1 endpoint (`scan_out[13]`, fixed in `97273be`, not routed), hold -3.2 to -4.6 ps on 1 or 2 endpoints (`stall_south_in[0]` without its port buffer, open) | `runs/signoff_clean_8a80f49.rst` |
+| Core clock, flat | 943 ps | slow setup -9.5 ps and hold -3.2 ps, the sign-off paths; fast setup +98.1 ps, hold -3.6 ps; into a tile setup +79.9 ps, inside a tile hold +8.5 ps at FF | `runs/signoff_clean_8a80f49.rst` |
 | Throughput | 8 x LANES = 128 MACs per cycle, 1 word per port per cycle | 128 MACs per cycle, 1.0 word per port per cycle | bench run `test=workload` |
 | Freeze latency | at most 5 cycles | 2 edges after a boundary stall, asserted | bench run `test=edge_stall` |
 | Hop latency | at most 4 cycles | 2 in the cluster, 4 across an edge, asserted | bench run `test=hop_latency` |
@@ -89,14 +90,14 @@ Known weaknesses:
 | Top cells | about 27,500 (specification, section Size of the top; 14,000 in the statement of work) | 29,267 | cluster synthesis of `8e9c781` |
 | Channels | at most 10 um | 9.77 and 8.91 um | cluster floorplan |
 | Routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile routed on M2 to M6, cluster on M2 to M7 with M8 and M9 power, 0 router violations | sign-off runs |
-| Static IR drop | 3% per rail at 1.25 x peak, split 0.6% tile and 1.8% top at peak | sign-off at the workload passes at both levels; own maps at 1.25 x peak: stack 2.449% VDD and 2.624% VSS, top 1.683% and 1.873% within 2.25%, tile 0.767% and 0.751% over its 0.75% (fail; tile study 0.357% after `a51835a`) | `runs/signoff_clean_da37206.rst` |
-| Idle power | at most 15% of full load | 7.00% (9.897 mW against 141.294 mW, routed, TT) | `runs/signoff_clean_da37206.rst` |
-| SLVT share | at most 35% of cells at each level | tile 8.4% (2,667 of 31,728), cluster 8.4% (3,725 of 44,463), routed | floorplan checks of `runs/signoff_clean_da37206.rst` |
-| Power | | tile 7.73 mW, cluster 80.42 mW at the workload (TT, sign-off) | `runs/signoff_clean_da37206.rst` |
-| Coverage | 90% of lines and branches | passes at both levels | `runs/signoff_clean_da37206.rst` |
-| Mutants | 26 of 30 and 14 of 20 | both levels pass; tile survivors 12, 22 and 94, cluster survivor 90, as before | `runs/signoff_clean_da37206.rst` |
+| Static IR drop | 3% per rail at 1.25 x peak, split 0.6% tile and 1.8% top at peak | sign-off at the workload passes at both levels (tile 0.184%, cluster 1.062%); own maps at 1.25 x peak: stack 2.032% VDD and 2.127% VSS, top 1.619% and 1.698% within 2.25%, tile 0.413% and 0.429% within 0.75% | `runs/signoff_clean_8a80f49.rst` |
+| Idle power | at most 15% of full load | 6.93% (9.825 mW against 141.865 mW, routed, TT) | `runs/signoff_clean_8a80f49.rst` |
+| SLVT share | at most 35% of cells at each level | tile 8.4% (2,642 of 31,536), cluster 8.5% (3,757 of 44,352), routed | floorplan checks of `runs/signoff_clean_8a80f49.rst` |
+| Power | | tile 7.76 mW, cluster 80.82 mW at the workload (TT, sign-off) | `runs/signoff_clean_8a80f49.rst` |
+| Coverage | 90% of lines and branches | passes at both levels (cluster 99.3% lines, 99.2% branches) | `runs/signoff_clean_8a80f49.rst` |
+| Mutants | 26 of 30 and 14 of 20 | both levels pass; tile 28 of 30 (survivors 12 and 22) and 19 of 20 (94), cluster 30 of 30 and 19 of 20 (survivor 90) | `runs/signoff_clean_8a80f49.rst` |
 
-Figures above come from the clean `make signoff` of `da37206` (`runs/signoff_clean_da37206.rst`), and
+Figures above come from the clean `make signoff` of `8a80f49` (`runs/signoff_clean_8a80f49.rst`), and
 otherwise from the runs named beside them.
 
 ## Building
