@@ -135,8 +135,9 @@ Open items
      - open
    * - ``dfc_cluster`` electrical, port buffers
      - ``stall_south_in[0]`` and ``stall_north_in[3]`` meet logic directly
-     - the pack fix of ``a8a5f30`` takes out the timing-driven placement's ``wire*`` buffers; on these two ports
-       such a buffer stood in place of the port buffer, and nothing restores it
+     - both lost their port buffer within the global placement stage, where the pack of ``a8a5f30`` takes out the
+       timing-driven placement's ``wire*`` buffers (its ``remove_buffers`` on 2,230 names reported 9,121
+       removed); nothing restores it
      - open
    * - ``dfc_cluster`` slew
      - 12 pins over at SS: behind ``stall_north_in[3]`` (353.3 ps), on ``tile_error[5]`` (340.8 ps), the eight

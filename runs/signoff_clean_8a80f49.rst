@@ -102,8 +102,9 @@ Every clock item passes: port-register skew 31.1 ps at SS on ``clk`` (limit 47.1
   timing, comes late against it.
 - electrical, port buffers: ``stall_north_in[3]`` and ``stall_south_in[0]`` meet logic with no buffer between.
   Both had a buffer in the run of ``da37206`` (``wire6574`` and a hold buffer behind the port's own). Here neither
-  has one from global placement on: the pack fix of ``a8a5f30`` takes out the timing-driven placement's
-  ``wire*`` buffers, and on these two ports such a buffer had taken the place of the port buffer.
+  has one from the global placement stage on, in which the flow buffers every port and the pack of ``a8a5f30``
+  then takes out the timing-driven placement's ``wire*`` buffers: its ``remove_buffers`` on 2,230 names reported
+  9,121 buffers removed.
 - electrical, slew: 12 pins over at SS and 1 at TT, in both modes. ``_31524_/B`` 353.3 ps, the NAND2 that
   ``stall_north_in[3]`` drives without its buffer; ``_30310_/D`` and ``_30273_/A`` 340.8 ps, on
   ``tile_error[5]``, which ``u_tile_r1_c1`` drives from the south row to the control block at the north edge with

@@ -32,8 +32,9 @@ the ECO's larger margins together. `signoff/pending` is empty at that commit, so
     `97273be`.
   - hold -3.2 to -4.6 ps on 1 or 2 endpoints at every corner, `stall_south_in[0]` to
     `u_stall_south.enabled_stall[0]`, and the electrical check's port-buffer item: `stall_south_in[0]` and
-    `stall_north_in[3]` meet logic with no buffer. The pack fix of `a8a5f30` takes out the timing-driven
-    placement's `wire*` buffers, and on these two ports such a buffer stood in place of the port buffer. Open.
+    `stall_north_in[3]` meet logic with no buffer. Both lost their port buffer within the global placement
+    stage, where the pack of `a8a5f30` takes out the timing-driven placement's `wire*` buffers (its
+    `remove_buffers` on 2,230 names reported 9,121 removed); in the run of `da37206` both had one. Open.
   - slew: 12 pins over at SS. The NAND2 behind the unbuffered `stall_north_in[3]` (353.3 ps); two loads of
     `tile_error[5]` (340.8 ps), which a tile drives across the die with no buffer since the same removal (no
     design repair buffers a net that a tile drives); the eight tiles' `scan_in[1]` (62.0 to 63.6 ps against the
@@ -58,7 +59,8 @@ The two port buffers and the tile-driven net are not fixed yet: the pack's `remo
 `wire*` names reported 9,121 buffers removed, and its design repair afterwards does not buffer a net that a tile
 drives. That is the next change, to be judged at global route before the next clean run.
 
-CI passed in a fresh clone with an empty HOME at `97273be` and at `8a80f49` (15 passed, 0 failed each).
+CI passed in a fresh clone with an empty HOME at `97273be` and at `8a80f49` (15 passed, 0 failed each); later
+commits change a tree-stage script, which CI does not run, and records.
 
 Known weaknesses:
 
