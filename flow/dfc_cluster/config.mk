@@ -64,6 +64,12 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/cluster_pack.tcl
 export CLUSTER_BOX_DENSITY = 0.50
 export CLUSTER_BOX_GAP = 1.08
 export CLUSTER_PORT_STRIP = 2.16
+# The packing puts back a port buffer that the placement buffers' removal took, in the flow's own port buffer cell,
+# and a buffer beside each tile output whose top loads lie farther than the reach, which leaves a tile's links into
+# the band box in front of it (under 30 um) as they are.
+export CLUSTER_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export CLUSTER_TILE_NET_BUFFER = BUFx4_ASAP7_75t_R
+export CLUSTER_TILE_NET_REACH = 50
 export SCAN_BAND_HEIGHT = 2.16
 export SCAN_SYNC_STAGES = sync_first sync_second
 export PLACE_DENSITY = 0.70

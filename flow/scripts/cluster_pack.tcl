@@ -257,9 +257,70 @@ dict for {unit box} $boxes {
 }
 puts "Pack: [dict size $member] cells in [dict size $boxes] boxes, [llength $free] gates left to the placer"
 
+# Put a buffer back on each input port that lost it
+# The flow buffers every port before the first global placement, and the removal above takes some of those buffers
+# with the wire* buffers behind them: on the run of 8a80f49 it reported 9,121 buffers removed for 2,230 names, and
+# stall_south_in[0], stall_south_in[3] and stall_north_in[3] reached their gates with no buffer. Unbuffered, such
+# a net is never repaired: the routed cluster read 353 ps of edge behind stall_north_in[3] and a hold miss of
+# -3.2 to -4.6 ps behind stall_south_in[0], where no hold buffer was put on the port's own net. The new buffer is
+# the flow's port buffer cell, at the port, with all the port's loads behind it; the clock ports keep their trees.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $::env(CLUSTER_PORT_BUFFER) -net [get_nets [$net getName]] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name port_input -net_name port_input_net
+    puts "Pack: input port [$bterm getName] buffered again ([llength $loads] loads)"
+    incr port_buffers
+}
+
+# Start each long net that a tile drives into the top with a buffer beside the tile's pin
+# No design repair of this flow buffers a net whose driver is a tile, so such a net stays one wire from the tile's
+# output to its farthest load: the routed cluster of 8a80f49 had 100 of them over 60 um (up to 168 um), and the
+# error output of u_tile_r1_c1 reached the control block at 341 ps against the 320 ps edge limit. With a buffer
+# beside the pin the tile drives a few micrometres, and the design repair below sizes and extends the rest. Links
+# into the band box in front of the tile lie within the reach and keep their single wire.
+set reach_limit $::env(CLUSTER_TILE_NET_REACH)
+set tile_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name==dfc_tile" *] -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] == 0 || [llength [get_ports -quiet -of_objects $net]] > 0} continue
+    set top_only 1
+    foreach load $loads {
+        if {[get_property [get_cells -of_objects $load] ref_name] eq "dfc_tile"} { set top_only 0; break }
+    }
+    if {!$top_only} continue
+    set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set reach 0.0
+    foreach load $loads {
+        set load_box [[sta::sta_to_db_pin $load] getBBox]
+        set distance [expr {abs(([$load_box xMin] + [$load_box xMax]) / 2.0 / $dbu - $x) + abs(([$load_box yMin] + [$load_box yMax]) / 2.0 / $dbu - $y)}]
+        set reach [expr {max($reach, $distance)}]
+    }
+    if {$reach <= $reach_limit} continue
+    insert_buffer -buffer_cell $::env(CLUSTER_TILE_NET_BUFFER) -net $net -location [list $x $y] \
+        -buffer_name tile_output -net_name tile_output_net
+    incr tile_buffers
+}
+puts "Pack: $port_buffers input ports buffered again, $tile_buffers tile outputs over $reach_limit um buffered at their pins"
+
 # Buffer the nets again from the packed places
 # The fanout limit makes the core reset a tree, because as one net to about 14,000 flops it was buffered along its Steiner tree and took over 1 ns.
-if {[llength $stale] > 0} {
+if {[llength $stale] + $port_buffers + $tile_buffers > 0} {
     estimate_parasitics -placement
     set_max_fanout 24 [current_design]
     repair_design
