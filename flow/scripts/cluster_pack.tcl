@@ -37,10 +37,17 @@ set patterns [dict create]
 for {set stream 0} {$stream < 12} {incr stream} {
     dict set patterns deskew_$stream "^gen_deskew\\\\\\\[$stream\\\\\\\]\\."
 }
+# The top registers select each cluster edge's status into a read register of its own (north_read, south_read,
+# west_read, east_read) and the top's own into control_read, and the edge register belongs with its sources. Left
+# to the placer, the edge registers sat by the control block, except that one of south_read stood in the channel
+# between the tile rows, and its net to the read combination crossed tile u_tile_r0_c2 (blocked from M1 to M6) on
+# the run of 1df0d9c: routed around the tile on M2 to M4, about 200 um for 118 um apart, it read 339.4 ps against
+# the 320 ps edge limit at global route. In its edge's stall group the register reaches the read combination along
+# a band or a channel, and the selects before it follow it.
 foreach side {north south west east} {
-    dict set patterns stall_$side "^u_stall_$side\\."
+    dict set patterns stall_$side "^(u_stall_$side\\.|u_top_registers\\.${side}_read)"
 }
-dict set patterns control {^(u_stall_tree|u_clock_control|u_ring_node|u_ring_crossing|u_ring_reset_synchronizer)\.}
+dict set patterns control {^((u_stall_tree|u_clock_control|u_ring_node|u_ring_crossing|u_ring_reset_synchronizer)\.|u_top_registers\.control_read)}
 
 # Seed each box with its named registers and clock gates
 set member [dict create]
