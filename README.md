@@ -53,24 +53,38 @@ Changes after that run, not yet in a clean run:
   buffer against the run's 991 (`runs/scan_out_ports.rst`).
 - `ae97b8f`: the tree stage puts a buffer beside each tile scan input that a tile drives, as it does for the
   stall links. The second trial reads 19.8 to 21.3 ps on the tiles' `scan_in[1]` and no slew or capacitance
-  violator at global route (same record). Neither trial was routed.
+  violator at global route (same record).
+- `1df0d9c`: the pack puts a buffer back on each input port whose buffer the removal of the placement buffers
+  took (three ports on the run of `8a80f49`), and a buffer beside each tile output whose top loads lie more than
+  50 um away (180 nets), since no design repair buffers a net that a tile drives.
+- `36c0ce0`: the ECO repairs hold to 20 ps and slew to a 30% margin before its whole re-route (10 ps and 25%
+  before; the re-route of the run of `8a80f49` cost a fast hold path at least 10.1 ps).
+- `e66d4fb`: the top registers' edge read registers join their edge's stall group, so that none stands in the
+  channel between the tile rows with a net round a tile (339.4 ps at global route on the first trial).
 
-The two port buffers and the tile-driven net are not fixed yet: the pack's `remove_buffers` on the 2,230
-`wire*` names reported 9,121 buffers removed, and its design repair afterwards does not buffer a net that a tile
-drives. That is the next change, to be judged at global route before the next clean run.
+A routed trial of `e66d4fb` (its own clone, on a copy of the run of `8a80f49`'s build, every cluster stage from
+placement on at 12 threads) reads at global route no overflow, setup +3.4 ps and hold +17.4 ps in `sta` at SS,
+and no slew or capacitance violator (`runs/cluster_pack_ports.rst`). Its routed and signed-off figures are in
+that record as they come; the design is signed off only by a clean run.
 
-CI passed in a fresh clone with an empty HOME at `97273be` and at `8a80f49` (15 passed, 0 failed each); later
-commits change a tree-stage script, which CI does not run, and records.
+CI passed in a fresh clone with an empty HOME at `e66d4fb` (15 passed, 0 failed), as before at `97273be` and
+`8a80f49`.
 
 Known weaknesses:
 
 - The ECO's whole re-route moves wires that its edit stage has timed, so its result can only be judged after
   routing. With the larger margins it still cost the worst setup path 8.3 ps (-1.2 ps at the edit stage, -9.5 ps
-  signed off) and moved hold on the unbuffered stall port from at least +10 ps to -3.6 ps at FF.
+  signed off) and moved a fast hold path from at least +10.0 ps to -0.1 ps; the ECO's margins are 20 ps of hold
+  and 30% of slew since `36c0ce0`.
 - A tile's outputs drive weakly: about 72 ps into 11.5 fF at SS on a stall output, and the view of the current
   tile gives chain 0's scan output pin 7.6 fF of its own. OpenROAD's design repair does not buffer a net that a
   tile drives, so the top buffers each tile-to-tile stall link and scan link explicitly at its tree stage, and
-  any other long net from a tile depends on buffers placed before the pack (`tile_error[5]` lost them).
+  each tile output whose top loads lie more than 50 um away at the pack (since `1df0d9c`); a shorter net from a
+  tile keeps the tile's own drive.
+- The tiles block M1 to M6 and the top routes up to M7, so a top net whose ends lie on either side of a tile is
+  routed round it through a channel. The design repair places its buffers on the straight line over the tile, and
+  legalization moves them to its edge, so such a net can come out twice as long as planned. The pack keeps the
+  known cases (the edge read registers) in the bands; any other is seen only at global route.
 - The bench cannot assert that every tile's `clock_enable` falls in the same cycle, because it reads only the
   cluster's ports. The equivalence of the enable register and its copy is argued in the specification
   (section Cluster top).
