@@ -664,7 +664,7 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - dfc_cluster
      - global route; placement and tree at 12 threads from the run of 8a80f49's 3_2_place_iop, global route at 3 threads; port buffers restored, tile outputs buffered
      - +1.6 (flow repair), -2.0 (sta)
-     - 0
+     - not read
      - +18.4 (sta, SS)
      - 0 (global route)
      - not routed
@@ -675,7 +675,7 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - dfc_cluster
      - global route; every cluster stage from placement at 12 threads on a copy of the run of 8a80f49's build; edge read registers in their stall groups
      - -1.2 (flow repair), +3.4 (sta)
-     - 0
+     - 0 (sta)
      - +17.4 (sta, SS)
      - 0 (global route)
      - routing
