@@ -146,7 +146,16 @@ its tile row.
 each global placement, keeping the placer's order along both axes. The units are found by instance name
 (``gen_deskew[N]``, ``u_stall_north`` and the other edge groups, and the control block of ``u_stall_tree``,
 ``u_clock_control``, ``u_ring_node`` and the ring crossing), and their gates through nets of fanout 24 or
-less that reach one unit only. Gates on a port or a tile pin stay with the placer. Each deskew buffer's box
+less that reach one unit only. Each edge's read register of the top registers (``north_read`` and the others)
+joins its edge's stall group and ``control_read`` the control block, so that no read register stands between
+the tile rows with a net round a tile. Gates on a port or a tile pin stay with the placer.
+
+The pack removes the timing-driven placement's ``wire*`` buffers by name before it moves the units, and that
+removal can take a port's own buffer with them. Afterwards every input port but the clocks whose net does not
+drive one buffer alone gets a buffer of ``CLUSTER_PORT_BUFFER`` at the port. Every tile output whose loads are
+all top cells, the farthest more than ``CLUSTER_TILE_NET_REACH`` (50 um) away, gets a ``CLUSTER_TILE_NET_BUFFER``
+beside its pin, since OpenROAD's design repair does not buffer a net that a tile drives; the pack's design
+repair then sizes and extends the rest (:doc:`../runs/cluster_pack_ports`). Each deskew buffer's box
 is centred on its own tile at 50% density. The control block sits above the centre channel with the north
 stall group beside it, which moves the north deskew buffer of column 1 about 6 um west. The other stall
 groups sit at the middle of their bands. The placer's own regions are not used, because it counts the die
