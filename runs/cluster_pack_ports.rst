@@ -144,4 +144,40 @@ parasitics, as for the first trial):
 With no overflow, no electrical violator and setup and hold positive at global route, the trial went on to
 detailed route.
 
-(Routed figures to follow.)
+Detailed route (``5_2_route``) took 1 h 41 min at 12 threads: 27,623, 4,417, 3,250, 142, 4, 2, 2 and 0
+violations by pass.
+
+Sign-off of the routed cluster before the ECO, ``signoff run signoff/dfc_cluster.toml -D stage=6_final --only
+slack,electrical,clocks,power,ir,routing,parasitics,corners,goals -j 3``, in a folder of its own beside the
+ECO's route (so the goals item errs: it needs the bench and size figures of a whole run). It is a partial run and
+no verdict on the design:
+
+- passed: clocks (16 items), power (80.12 mW at the workload), ir, routing, parasitics, corners;
+- setup +13.0 ps at SS (the run of ``8a80f49`` read -61.5 ps in its flow repair at the same stage);
+- hold -14.9 ps at SS, -10.2 ps at TT and -8.5 ps at FF, on 1, 5 and 11 of 30,861 endpoints, led by
+  ``stall_north_in[0]`` to ``u_stall_north.enabled_stall[0]``: the port now has its buffer (``input4363``), and
+  the path is short against a register clocked 106 ps after the port reference (``gen_deskew[5]``'s storage) at
+  SS, which is what the ECO's hold repair is for;
+- slew: 3 pins over at SS, ``_29818_/A2`` 351.4 ps, ``_29825_/A2`` 338.6 ps and ``_29810_/A2`` 323.6 ps.
+
+The ECO's edit stage on this database (``build/dfc_cluster_eco/7_eco.log``):
+
+::
+
+   eco before: slow setup_wns 8.9 ps setup_tns 0.0 ps hold_wns -11.3 ps hold_tns -11.3 ps
+   eco before: fast setup_wns 176.7 ps setup_tns 0.0 ps hold_wns -8.2 ps hold_tns -23.7 ps
+   eco before: 3 slew and capacitance violations
+   Clock rebalance: 148 groups from -39.0 to +44.5 ps around the median 594.3 ps
+   Port registers: 12608 on clk at a mean late arrival of 593.1 ps, 0 padded, 0 later than 30.2 ps
+   eco designed: 0 slew and capacitance violations
+   [INFO RSZ-0032] Inserted 111 hold buffers.
+   eco repaired: slow setup_wns 20.1 ps setup_tns 0.0 ps hold_wns 20.1 ps hold_tns 0.0 ps
+   eco repaired: fast setup_wns 179.3 ps setup_tns 0.0 ps hold_wns 4.5 ps hold_tns 0.0 ps
+   eco repaired: 0 slew and capacitance violations
+
+Every slew violator is repaired, and setup and hold are positive at both corners, but the fast corner's hold
+stops at +4.5 ps, short of the 20 ps margin: the repair does not spend setup below its own margin of 20 ps on
+the paths that are left. The whole re-route that follows moved a fast hold path by 10.1 ps on the run of
+``8a80f49``.
+
+(ECO route figures to follow.)
