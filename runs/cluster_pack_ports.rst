@@ -176,8 +176,8 @@ The ECO's edit stage on this database (``build/dfc_cluster_eco/7_eco.log``):
    eco repaired: 0 slew and capacitance violations
 
 Every slew violator is repaired, and setup and hold are positive at both corners, but the fast corner's hold
-stops at +4.5 ps, short of the 20 ps margin: the repair does not spend setup below its own margin of 20 ps on
-the paths that are left. The whole re-route that follows moved a fast hold path by 10.1 ps on the run of
+stops at +4.5 ps, short of the 20 ps margin (the hold repair may spend setup only down to 20 ps; which limit
+stopped it was not read). The whole re-route that follows moved a fast hold path by 10.1 ps on the run of
 ``8a80f49``.
 
 (ECO route figures to follow.)
