@@ -180,4 +180,17 @@ stops at +4.5 ps, short of the 20 ps margin (the hold repair may spend setup onl
 stopped it was not read). The whole re-route that follows moved a fast hold path by 10.1 ps on the run of
 ``8a80f49``.
 
-(ECO route figures to follow.)
+The ECO's whole re-route took one try (detailed route 29,619, 5,049, 3,895 ... 1, 0 violations) and its own
+timing on the new extraction read setup -4.2 ps at the slow corner, hold +17.7 ps slow and +1.8 ps fast.
+
+``make signoff`` then signed the trial off at ``7_eco`` (``build/signoff/dfc_cluster.log`` of the trial's
+clone): SIGNOFF FAIL, 27 checks passed, among them clocks, power (80.88 mW), ir, drc, lvs, routing, bench,
+gatesim, equiv, mutants and goals. Failed, by small margins:
+
+- slack: setup -4.2 ps at SS in the functional mode on 1 of 30,911 endpoints,
+  ``u_config_bus.config_address[1]`` to ``u_tile_r0_c3/config_address[1]``; hold passes (+4.4 ps);
+- electrical: 1 pin over the slew limit at SS, ``_29840_/A2`` 320.3 ps against 320 ps.
+
+The re-route cost setup 24.3 ps (+20.1 ps at the edit stage) and the fast hold 2.7 ps. The trial is not a clean
+run (its tile databases come from the run of ``8a80f49``) and is no sign-off of the design; the project's own
+checks after sign-off were not read before this record was written.

@@ -682,3 +682,14 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      -
      -
      - e66d4fb
+   * - :doc:`cluster_pack_ports` (second trial, after its ECO)
+     - dfc_cluster
+     - sign-off at 7_eco: SIGNOFF FAIL, 27 checks passed
+     - -4.2 (config_address[1] into u_tile_r0_c3)
+     - -4.2
+     - +4.4
+     - 0 (global route)
+     - 0 (drc passed)
+     -
+     -
+     - e66d4fb

@@ -64,8 +64,10 @@ Changes after that run, not yet in a clean run:
 
 A routed trial of `e66d4fb` (its own clone, on a copy of the run of `8a80f49`'s build, every cluster stage from
 placement on at 12 threads) reads at global route no overflow, setup +3.4 ps and hold +17.4 ps in `sta` at SS,
-and no slew or capacitance violator (`runs/cluster_pack_ports.rst`). Its routed and signed-off figures are in
-that record as they come; the design is signed off only by a clean run.
+and no slew or capacitance violator (`runs/cluster_pack_ports.rst`). Signed off at its ECO stage it reads SIGNOFF
+FAIL with 27 checks passed: setup -4.2 ps on `config_address[1]` into `u_tile_r0_c3` after the ECO's re-route
+cost 24.3 ps, and one pin at 320.3 ps against 320 ps; hold +4.4 ps. It is not a clean run, and the design is
+signed off only by one.
 
 CI passed in a fresh clone with an empty HOME at `e66d4fb` (15 passed, 0 failed), as before at `97273be` and
 `8a80f49`.
