@@ -386,7 +386,7 @@ module dfc_cluster #(
     );
 
     // Tiles, row 0 north and column 0 west
-    dfc_tile u_tile_r0_c0 (
+    dfc_tile #(.LANES(LANES)) u_tile_r0_c0 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+0]),
         .clock_enable      (tile_clock_enable),
@@ -431,7 +431,7 @@ module dfc_cluster #(
         .scan_out          (tile_scan_out[3:0])
     );
 
-    dfc_tile u_tile_r0_c1 (
+    dfc_tile #(.LANES(LANES)) u_tile_r0_c1 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+1]),
         .clock_enable      (tile_clock_enable),
@@ -476,7 +476,7 @@ module dfc_cluster #(
         .scan_out          (tile_scan_out[7:4])
     );
 
-    dfc_tile u_tile_r0_c2 (
+    dfc_tile #(.LANES(LANES)) u_tile_r0_c2 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+2]),
         .clock_enable      (tile_clock_enable),
@@ -521,7 +521,7 @@ module dfc_cluster #(
         .scan_out          (tile_scan_out[11:8])
     );
 
-    dfc_tile u_tile_r0_c3 (
+    dfc_tile #(.LANES(LANES)) u_tile_r0_c3 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+3]),
         .clock_enable      (tile_clock_enable),
@@ -566,7 +566,7 @@ module dfc_cluster #(
         .scan_out          (tile_scan_out[15:12])
     );
 
-    dfc_tile u_tile_r1_c0 (
+    dfc_tile #(.LANES(LANES)) u_tile_r1_c0 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+4]),
         .clock_enable      (tile_clock_enable),
@@ -611,7 +611,7 @@ module dfc_cluster #(
         .scan_out          (tile_scan_out[19:16])
     );
 
-    dfc_tile u_tile_r1_c1 (
+    dfc_tile #(.LANES(LANES)) u_tile_r1_c1 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+5]),
         .clock_enable      (tile_clock_enable),
@@ -656,7 +656,7 @@ module dfc_cluster #(
         .scan_out          (tile_scan_out[23:20])
     );
 
-    dfc_tile u_tile_r1_c2 (
+    dfc_tile #(.LANES(LANES)) u_tile_r1_c2 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+6]),
         .clock_enable      (tile_clock_enable),
@@ -701,7 +701,7 @@ module dfc_cluster #(
         .scan_out          (tile_scan_out[27:24])
     );
 
-    dfc_tile u_tile_r1_c3 (
+    dfc_tile #(.LANES(LANES)) u_tile_r1_c3 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+7]),
         .clock_enable      (tile_clock_enable),
