@@ -354,33 +354,17 @@ the stall inputs that the tree stage now buffers (:doc:`../runs/cluster_route_ma
 cells are legalized, every other cell is locked in place, and the nets whose pins changed or moved lose their
 wires.
 
-The second stage first removes every buffer that drives nothing, together with the wires of its input net.
-On the first ECO these were 10,389 hold buffers of scan links that its own reordering had moved, and the
-router stops on a net with one pin (DRT-0222). Every other net that the first stage left routed keeps its
-wires. A whole global route gives each net a guide, and the detailed router routes the open nets from their
-guides around the kept wires; it leaves routed nets alone in its first passes and rips one up later only to
-mend a violation. The supply nets keep their special wiring.
+The second stage first removes every buffer that drives nothing, together with the wires of its input net,
+because the router stops on a net with one pin (DRT-0222). Every signal net is then routed again, but a net that
+the first stage left routed keeps the guides of the route stage, in which its old wires lay: the stage saves
+those guides, runs a whole global route for the nets that the edits changed or added, and puts the saved guides
+back before the detailed route. The supply nets keep their special wiring.
 
-Up to ``55b5c57`` the stage unrouted every signal net, the clock nets included, and routed the whole cluster
-again. That re-route moved wires that the first stage had timed: it cost a fast-corner hold path at least
-10.1 ps on the clean run of ``8a80f49`` (:doc:`../runs/signoff_clean_8a80f49`) and a setup path 24.3 ps on the
-pack trial of ``e66d4fb`` (:doc:`../runs/cluster_pack_ports`), and it took as long as the route stage (1 h 52
-min at 12 threads on ``d41f019``). It had been chosen because routing only the changed nets failed on three
-copies of the routed cluster: each time the detailed router stopped with DRT-1231 (a pin without an access
-point) when it first ripped up a net that had kept its wires, on scan-enable pins in its first and second
-passes, then on a data pin and a scan input at the start of its third (:doc:`../runs/cluster_eco_second`).
-Unrouting the nets of those pins, of the neighbours of every changed cell and of every scan-enable pin by hand
-only moved the stop. The stage now handles such a stop itself: it reads every pin that the router names,
-unroutes those pins' nets and routes again from a new global route. After ``ECO_KEEP_TRIES`` (3) such stops
-every signal net loses its wires and the whole cluster is routed again, as up to ``55b5c57``, which has never
-stopped; more than ``ECO_ROUTE_TRIES`` (8) stops in all, or a stop for any other reason, ends the ECO. The
-global router's incremental mode is not used, because it stopped the setup repair (GRT-0703) on nets whose
-pins the repair had moved.
-
-On the run of ``aa504e0`` (:doc:`../runs/signoff_continued_aa504e0`) the route kept 44,703 nets and routed
-1,320; the router's first pass ended at 5,801 violations against 29,619 for a whole route, but each pass took as
-long, and in its third pass the router stopped with DRT-1231 on a scan-enable pin and a data pin of two deskew
-storage flops. The router writes nothing of a stopped try, so each retry starts again from its first pass.
+The router does not start from kept wires, because it stops with DRT-1231 (a pin without an access point) when it
+rips up a net that kept its wires, and a stopped route cannot be resumed (:doc:`../runs/signoff_continued_aa504e0`).
+A route from a new global route for every net moved wires that the first stage had timed, by 24.3 ps of setup on
+the pack trial of ``e66d4fb`` (:doc:`../runs/cluster_pack_ports`). The global router's incremental mode is not
+used, because it stopped the setup repair (GRT-0703) on nets whose pins the repair had moved.
 
 Hand-off views
 --------------

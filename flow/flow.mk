@@ -195,13 +195,13 @@ cluster-final: cluster-route
 
 # Timing ECO on the routed cluster
 # The ECO balances the clock tree again and repairs slew, setup and hold on the routed cluster's extraction, on
-# the tree stage's scan order, then routes the nets that it changed around the wires of every other net.
+# the tree stage's scan order, then routes every signal net again, each net that it did not change within the
+# route stage's guides.
 CLUSTER_ECO_WORK := build/dfc_cluster_eco
 CLUSTER_ECO_ORFS = $(CLUSTER_ORFS) LOG_DIR=$(abspath $(CLUSTER_ECO_WORK)) REPORTS_DIR=$(abspath $(CLUSTER_ECO_WORK))
 CLUSTER_ECO_SETTINGS = ECO_SOURCE=6_final ECO_NAME=7_eco ECO_SDC=constraints/dfc_cluster_func.sdc \
     ECO_CHAINS_IN=$(CLUSTER_RESULTS)/4_cts_scan_chains.txt ECO_SPEF=$(CLUSTER_RESULTS)/6_final.spef \
-    ECO_CLOCK_SLEW=40 ECO_CLOCK_STEP=26 ECO_CLOCK_TOLERANCE=13 ECO_PORT_SHARE=0.05 ECO_PORT_MARGIN=17 ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=25 ECO_HOLD_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
-    ECO_KEEP_TRIES=3 ECO_ROUTE_TRIES=8
+    ECO_CLOCK_SLEW=40 ECO_CLOCK_STEP=26 ECO_CLOCK_TOLERANCE=13 ECO_PORT_SHARE=0.05 ECO_PORT_MARGIN=17 ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=25 ECO_HOLD_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10
 CLUSTER_ECO_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(wildcard $(CLUSTER_TILE_GDS))
 
 .PHONY: cluster-eco cluster-eco-run cluster-eco-route cluster-eco-route-run

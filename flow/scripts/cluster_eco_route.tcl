@@ -33,66 +33,57 @@ while {$removed > 0} {
 }
 puts "eco: $removed_total buffers without a load removed"
 
-# Route the nets that the edit stage unrouted, keeping every other net's wires
-# The edit stage has unrouted each net whose pins changed or moved; every other net keeps the wires that the
-# extraction it repaired on was read from. A whole re-route after the edits cost 24.3 ps of setup on the pack
-# trial of e66d4fb and at least 10.1 ps of fast-corner hold on the clean run of 8a80f49
-# (runs/cluster_pack_ports.rst, runs/signoff_clean_8a80f49.rst), so the detailed router now starts from the kept
-# wires: it leaves routed nets alone in its first passes and may rip them up later only to mend a violation.
-# The global route runs whole, so that every net, kept or not, has a guide for that case.
-set kept 0
+# Keep the route stage's guides of every net that the edit stage left routed
+# Each such net keeps its pins, so the guides that its wires were routed in still hold. The detailed router stops
+# with DRT-1231 (a pin without an access point) when it rips up a net that kept its wires (runs of 5b2dbad, d41f019
+# and aa504e0), so every signal net is routed again, but within its old guides: a whole route from a new global
+# route cost 24.3 ps of setup on the pack trial of e66d4fb (runs/cluster_pack_ports.rst).
+set kept_guides [dict create]
+set guide_count 0
 set open 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { incr open } else { incr kept }
+    if {[$net getWire] eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr open }
+        continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    odb::dbWire_destroy [$net getWire]
+    if {[llength $guides] == 0} {
+        incr open
+        continue
+    }
+    dict set kept_guides [$net getName] $guides
+    incr guide_count [llength $guides]
 }
-puts "eco: $kept signal nets keep their wires, $open to route"
+puts "eco: [dict size $kept_guides] signal nets keep their guides ($guide_count guides), $open get new ones"
+
+# Route globally for the new nets, then put the kept guides back
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_report_file $reports/$::env(ECO_NAME)_congestion.rpt -verbose
-
-# Route in detail, unrouting the net of any pin that the router finds without an access point
-# On a routed cluster the router stopped three times (copies of 5b2dbad and d41f019) with DRT-1231 when it first
-# ripped up a net that had kept its wires. On such a stop its messages are kept, the net of every pin they name
-# loses its wires, and the route runs again from a new global route. After ECO_KEEP_TRIES such stops every signal
-# net loses its wires and the whole cluster is routed again, as the ECO did up to 55b5c57, which has never
-# stopped; a stop for any other reason, or more than ECO_ROUTE_TRIES stops, ends the ECO.
-set tries 0
-while 1 {
-    incr tries
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -output_drc $reports/$::env(ECO_NAME)_route_drc.rpt -output_maze $reports/$::env(ECO_NAME)_maze.log \
-            -droute_end_iter 64 -verbose 1
-    } message]
-    set messages [utl::teeStringEnd]
-    if {!$failed} break
-    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
-    if {[llength $found] == 0 || $tries >= $::env(ECO_ROUTE_TRIES)} {
-        error "eco: detailed route stopped after $tries tries: $message"
+dict for {name guides} $kept_guides {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
+        set box [odb::new_Rect $x0 $y0 $x1 $y1]
+        set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        odb::delete_Rect $box
+        $new setIsConnectedToTerm $to_term
+        $new setIsJumper $jumper
     }
-    # The router prints the database's own name, brackets escaped as the database keeps them.
-    foreach {line pin} $found {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} { error "eco: DRT-1231 names $pin, which is not in the database" }
-        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        puts "eco: route try $tries stopped with DRT-1231 on $pin, net [$net getName] unrouted"
-    }
-    if {$tries == $::env(ECO_KEEP_TRIES)} {
-        set unrouted 0
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr unrouted
-        }
-        puts "eco: $tries stops on kept wires, the other $unrouted routed signal nets unrouted for a whole route"
-    }
-    global_route -congestion_report_file $reports/$::env(ECO_NAME)_congestion.rpt
 }
-puts "eco: detailed route finished in $tries tries"
+puts "eco: guides of [dict size $kept_guides] nets restored"
+
+# Route in detail
+detailed_route -output_drc $reports/$::env(ECO_NAME)_route_drc.rpt -output_maze $reports/$::env(ECO_NAME)_maze.log \
+    -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/$::env(ECO_NAME)_antennas.log
 
 # Fill and connect the supplies
