@@ -381,6 +381,14 @@ full staging FIFO (``STATUS.overfill``) and a second ring request (``BUSY``).
    drain that fills it.
 #. ``SCHEDULE_CONTROL`` is written only while ``RUN_CONTROL.run`` is 0.
 #. The ring controller keeps one request on the ring at a time.
+#. Of the streams that one cluster sends to another, no lead may exceed the
+   shortest by ``SKEW_HIGH`` = 12 slots or more. Otherwise both clusters
+   freeze for good.
+#. A slot that reads the head of a FIFO fed by a deskew buffer must pop it.
+   A slot that sends the head before the slot that pops it finds no word
+   whenever that word comes late, so the same schedule would send different
+   words depending on arrival time. Every destination can take the head in its
+   popping slot.
 
 Rule 1 makes sure that the clusters start, but one word per cycle needs a
 lead of at least ``LOOKAHEAD`` + 1 = 7 slots, and the compiler must keep it on
@@ -392,9 +400,18 @@ and its loop holds one word per cycle with a round-trip lead of 11 slots
 (4 + 7) but carries only 132 words in 200 cycles with 10.
 
 A word takes 2 cycles from one tile's input port to the next tile's, and 4
-cycles across a cluster edge into an empty deskew buffer. Up to 11 words can
-wait in a deskew buffer for alignment. A 12th raises the stall and slows the
-sending cluster.
+cycles across a cluster edge into an empty deskew buffer.
+
+A receiving cluster is paced by the stream with the shortest lead, whose
+buffer holds about ``LOOKAHEAD`` + 1 = 7 words in steady state. A stream whose
+lead is longer by d slots holds about d + 7 words, and its buffer raises the
+stall at ``SKEW_HIGH`` = 12. The difference of leads between streams that one
+cluster sends to another must therefore be at most 4 slots for one word per
+cycle, beside the least lead of 7. From 5 to 11 slots the longer stream's
+buffer stalls the sending cluster, and both clusters slow down. From 12 slots
+(rule 6) the buffer reaches ``SKEW_HIGH`` at any rate. Its stall freezes the
+whole sending cluster, so the other streams stop too, the receiver then
+freezes on a shortfall within its window, and neither cluster runs again.
 
 Why the lead is six slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -201,11 +201,14 @@ from a register:
   read data in ``[31:0]`` (a write response echoes the write data).
 * A response waits in the node until an edge at which ``ring_in_valid`` is
   low, and leaves in that slot.
-* ``NOT_READY``, ``BAD_TARGET`` and ``BUSY`` responses are decided in the ring
-  domain and leave in the first empty slot. ``DONE`` responses wait for the
-  access to cross into the core domain and back. A request that meets a core
-  reset in the crossing is decided later, as described under Clocks and
-  resets.
+* ``NOT_READY`` and ``BAD_TARGET`` responses are decided in the ring domain
+  and leave in the first empty slot. A ``BUSY`` response leaves in the first
+  empty slot, after the open request's response if that one is ready by then.
+  ``DONE`` responses wait for the access to cross into the core domain and
+  back. At the rated clocks a ``DONE`` response is ready within 5 ``ring_clk``
+  cycles of its request's arrival, and then waits for an empty slot. A request
+  that meets a core reset in the crossing is decided later, as described under
+  Clocks and resets.
 
 A write to an address that the target does not have, or to a read-only
 register, is ignored and answered ``DONE``. A read of an address that the
@@ -213,9 +216,9 @@ target does not have returns 0 with ``DONE``. Responses other than ``DONE``
 echo the request's data.
 
 When a request arrives, ``BUSY`` is judged first, then ``BAD_TARGET``, then
-``NOT_READY``. The node holds one ``BUSY`` response at a time. A further
-request that arrives while it waits gets no response, and the open request's
-response leaves ahead of a waiting ``BUSY`` response.
+``NOT_READY``. The node holds one ``BUSY`` response at a time. A request that
+arrives while a ``BUSY`` response waits gets no response if a request is open,
+and is served as usual otherwise.
 
 Clock crossing
 ~~~~~~~~~~~~~~
@@ -242,8 +245,9 @@ Address Name             Access Reset   Fields
 0x03    STATUS           RO     0x1     [0] frozen, [1] overfill, [2] any deskew overflow,
                                         [3] any tile error, [15:8] tile error by tile,
                                         [27:16] deskew overflow by stream
-0x04    FREEZE_CAUSE     RO     0       [11:0] enabled boundary stalls, [23:12] shortfalls,
-                                        [31:24] tile stall requests, as last sampled
+0x04    FREEZE_CAUSE     RO     0       [11:0] enabled boundary stalls, [23:12] shortfalls
+                                        of enabled deskew buffers, [31:24] tile stall
+                                        requests, as last sampled
 0x05    IDENTITY         RO     const   ``0x4446_4300 + LANES``
 0x10-1B DESKEW_LEVEL     RO     0       [4:0] level of stream ``address - 0x10``
 ======= ================ ====== ======= ================================================
@@ -268,10 +272,13 @@ Address Name             Access Reset   Fields
 0x20    SCHEDULE_LAST    RW     31      [4:0] index of the last slot. The counter wraps
                                         after it
 0x21    SCHEDULE_CONTROL RW     0x200   write [0]=1: restart. Reads [4:0] the next slot,
-                                        [8] priming, [9] idle (set by core reset,
-                                        cleared by a restart)
+                                        [8] priming, 1 from a restart until the
+                                        look-ahead pipe holds ``LOOKAHEAD`` entries,
+                                        [9] idle (set by core reset, cleared by a
+                                        restart). From a restart's write, reads
+                                        give priming 1, idle 0 and next slot 0
 0x22    TILE_STATUS      RO     0       [0] FIFO overflow, [1] FIFO underflow,
-                                        [7:4] stall returns (north, south, east, west),
+                                        [7:4] stall returns, north lowest,
                                         [31:16] FIFO levels, 4 bits each, north lowest
 ======= ================ ====== ======= ================================================
 
@@ -323,8 +330,9 @@ wavefront clock gate is open. At that edge, for the slot's entry:
   in its FIFO unless the slot pops it.
 * Each FIFO whose pop bit is set loses its head. Popping an empty FIFO sets the
   tile's sticky underflow bit and changes nothing else.
-* Each input port whose valid bit is high writes its word into its FIFO. A
-  write into a full FIFO sets the sticky overflow bit, and the word is lost.
+* Each input port whose valid bit is high writes its word into its FIFO at
+  every active edge, also while the pipe primes. A write into a full FIFO sets
+  the sticky overflow bit, and the word is lost.
   A word written at one active edge can be sent at the next.
 * ``weight_load`` copies the eight bytes of the north FIFO head into the named
   weight group, if the head is valid. Weight ``8*g+j`` takes byte ``j``.
@@ -346,7 +354,9 @@ After a core reset the schedule is idle. It reads no entry, executes no slot
 and reports no deficit until a restart is written, so that unwritten entries
 are never read. After a restart, the next ``LOOKAHEAD`` active edges fill the
 look-ahead pipe with entries 0 to 5 and execute no slot, so slot 0 executes at
-the seventh active edge. ``SCHEDULE_CONTROL`` should be written only while
+the seventh active edge. A restart clears only the schedule counter and the
+look-ahead pipe. The words in the FIFOs and deskew buffers, the weights and
+the accumulators stay. ``SCHEDULE_CONTROL`` should be written only while
 ``RUN_CONTROL.run`` is 0. The restart then takes effect at the next active
 edge. A restart written while an earlier one is still pending is ignored.
 While a restart is pending, the tile reports no deficit, so a restart written
@@ -384,7 +394,8 @@ and the tile's ``stall_request``), so an interior FIFO that reaches
 Each tile reports for every input port its deficit, a register that holds,
 after each edge, the number of pops due in the ``LOOKAHEAD`` entries of the
 look-ahead pipe less the words in that FIFO, or 0 if that is negative, as they
-were before the edge. The top registers the available words of each deskew
+were before the edge. While the pipe primes after a restart, only the entries
+read since the restart count. The top registers the available words of each deskew
 buffer (its level plus one if its read register holds a word) at the same
 edge, so that the two figures describe the same moment. A deskew buffer has a
 shortfall when its registered available count is less than its edge tile's
@@ -394,10 +405,10 @@ is what a late word needs to pass from deskew storage through the read register
 into the staging FIFO.
 
 The deskew read side moves only at active edges. At each active edge the
-read register takes the oldest stored word, or goes empty, if the edge tile's
-stall return for that port was low before the edge and the storage holds a
-word. Otherwise it goes empty, because the tile takes its word at that same
-edge. The write side takes every arriving word, frozen or not.
+read register hands its word to the edge tile's FIFO. It takes the oldest
+stored word if the stall return for that port was low before the edge and the
+storage holds a word, and goes empty otherwise. The write side takes every
+arriving word, frozen or not.
 
 Staging FIFOs between tiles must never reach ``FIFO_HIGH``. If one does, the
 upstream tile raises ``stall_request``, the cluster freezes with ``overfill``

@@ -137,8 +137,10 @@ Reset synchronizers    one per domain, and a synchronized copy of each reset
 ====================== ========================================================
 
 The deskew write side takes every valid word that arrives, frozen or not.
-The read side moves only at active edges, feeds its edge tile's staging FIFO
-and holds while that FIFO's stall return is high. A disabled deskew buffer
+The read side moves only at active edges. At each active edge the read
+register hands its word to the edge tile's FIFO. It takes the oldest stored
+word if the stall return for that port was low before the edge and the
+storage holds a word, and goes empty otherwise. A disabled deskew buffer
 still passes its words but does not request a freeze. An unused edge
 therefore cannot stop the cluster.
 
