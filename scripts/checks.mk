@@ -12,6 +12,29 @@ fourstate-selftest:
 model-test:
 	python3 model/test_model.py
 
+# Cluster testbench at 8, 16 and 24 lanes, in Icarus
+# The sign-off bench overrides no parameter of the cluster, so tests/lanes/dfc_cluster_lanes.v sets LANES by defparam.
+LANES_BENCH_DIR ?= build/lanes
+LANES_BENCH = FLOW_HOME=$(FLOW_HOME) scripts/lanes_bench.sh
+LANES_SELFTEST = $(LANES_BENCH_DIR)/selftest
+
+.PHONY: lanes-bench lanes-bench-selftest
+
+lanes-bench:
+	LANES_BENCH_DIR=$(LANES_BENCH_DIR) $(LANES_BENCH)
+
+# Show that the runs fail when every tile keeps 16 lanes whatever the cluster's count
+lanes-bench-selftest:
+	@rm -rf $(LANES_SELFTEST)
+	@mkdir -p $(LANES_SELFTEST)
+	@LANES_BENCH_DIR=$(LANES_SELFTEST) $(LANES_BENCH) --tile-lanes 16 lanes:8 lanes:24 workload:24 \
+	    > $(LANES_SELFTEST)/run.log 2>&1; \
+	code=$$?; grep '^lanes_bench:' $(LANES_SELFTEST)/run.log; \
+	[ $$code -ne 0 ] && [ $$(grep -c '^lanes_bench: FAIL' $(LANES_SELFTEST)/run.log) -eq 3 ] \
+	    && grep 'result index 4 reads [0-9a-f]*, expected 0000000000000000' $(LANES_SELFTEST)/lanes_8.log \
+	    && grep 'result index 8 reads 0000000000000000, expected [0-9a-f]*$$' $(LANES_SELFTEST)/lanes_24.log \
+	    && grep -m 1 'wrong word on north0 at edge [0-9]*: 0000000000000000, expected' $(LANES_SELFTEST)/workload_24.log
+
 # Scan shift through every chain, on the placed, final or ECO databases
 # Each chain list is read from beside its database. A stage that reorders the top's segments (7_eco) writes
 # its own list, STAGE_scan_chains.txt, which then takes the place of scan_chains.txt.
@@ -158,7 +181,7 @@ signoff-cluster-run:
 	tail -n 60 build/signoff/dfc_cluster.log
 
 signoff-own-checks:
-	for check in fourstate scan-shift-tile scan-shift-cluster scan-false-path tile-check cluster-check check-abstracts flat-timing power-ratio ir-map; do \
+	for check in fourstate lanes-bench lanes-bench-selftest scan-shift-tile scan-shift-cluster scan-false-path tile-check cluster-check check-abstracts flat-timing power-ratio ir-map; do \
 	    echo "signoff: $$check"; \
 	    floorplan_stage=$(SIGNOFF_CLUSTER_STAGE); \
 	    if [ $$check = tile-check ]; then floorplan_stage=$(SIGNOFF_TILE_STAGE); fi; \

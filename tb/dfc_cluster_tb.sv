@@ -76,6 +76,12 @@ module dfc_cluster_tb;
     localparam int PRELOAD = 3;
     localparam int FILL_SLOTS = 9;
 
+    // Lane count run: three weight loads, three activations, a drain, then every result index read once
+    localparam int LANES_ACTIVATIONS = 3;
+    localparam int LANES_DRAIN_SLOT = 6;
+    localparam int LANES_READ_SLOT = 9;
+    localparam int LANES_LAST_SLOT = 30;
+
     // Clocks and resets
     logic clk = 1'b0;
     logic rst_n = 1'b1;
@@ -912,6 +918,7 @@ module dfc_cluster_tb;
 
     task automatic read_identity();
         logic [31:0] identity;
+        int built_lanes;
         register_read(TOP, IDENTITY, identity);
         lanes = int'(identity[7:0]);
         if (identity[31:8] != 24'h444643 || !(lanes == 8 || lanes == 16 || lanes == 24)) begin
@@ -919,6 +926,8 @@ module dfc_cluster_tb;
             lanes = 16;
         end
         note($sformatf("IDENTITY %h, %0d lanes", identity, lanes));
+        if ($value$plusargs("lanes=%d", built_lanes) && built_lanes != lanes)
+            fail($sformatf("IDENTITY gives %0d lanes, the cluster was built with %0d", lanes, built_lanes));
     endtask
 
     // Retry until the end of a core reset has crossed into the ring domain
@@ -2677,6 +2686,104 @@ module dfc_cluster_tb;
         note($sformatf("model case compared after %0d cycles", waited));
     endtask
 
+    // Word with no zero byte, so that every lane has a product
+    function automatic logic [63:0] lane_word();
+        logic [63:0] word;
+        word = {$urandom, $urandom};
+        for (int index = 0; index < 8; index++)
+            if (word[8 * index +: 8] == 8'd0) word[8 * index +: 8] = 8'h5a;
+        return word;
+    endfunction
+
+    // Load weight groups 1 to 3 into tile r0 c0 and read result indices 0 to 15 out of its north edge
+    // Groups beyond the lane count must be ignored, and indices from LANES/2 on must give zero words.
+    task automatic test_lanes();
+        logic [63:0] weights [3];
+        logic [63:0] activations [LANES_ACTIVATIONS];
+        logic [63:0] expected [16];
+        logic [63:0] word;
+        logic [31:0] entry;
+        logic [31:0] status;
+        int sums [24];
+        int weight;
+        int received;
+        int seen;
+        int waited;
+
+        // Pick the words and work out every lane's sum
+        for (int group = 0; group < 3; group++) weights[group] = lane_word();
+        for (int index = 0; index < LANES_ACTIVATIONS; index++) activations[index] = lane_word();
+        for (int lane = 0; lane < lanes; lane++) begin
+            weight = int'($signed(weights[lane / 8][8 * (lane % 8) +: 8]));
+            sums[lane] = 0;
+            for (int index = 0; index < LANES_ACTIVATIONS; index++)
+                sums[lane] += int'($signed(activations[index][8 * (lane % 8) +: 8])) * weight;
+        end
+        for (int index = 0; index < 16; index++)
+            expected[index] = 2 * index + 1 < lanes ? {sums[2 * index + 1], sums[2 * index]} : 64'd0;
+
+        // Park the other tiles on an empty entry
+        note("writing the route table of tile r0 c0");
+        register_write(ALL_TILES, 8'h00, 32'd0);
+        register_write(ALL_TILES, SCHEDULE_LAST, 32'd0);
+
+        // Write tile r0 c0's table, with a quiet tail so that the next pass's first pop stops the cluster by shortfall
+        for (int slot = 0; slot <= LANES_LAST_SLOT; slot++) begin
+            entry = 32'd0;
+            if (slot < 3)
+                entry = route_entry(NONE, NONE, NONE, NONE, NONE, POP_NORTH, slot + 1, 0, 0, 0);
+            else if (slot < 3 + LANES_ACTIVATIONS)
+                entry = route_entry(NONE, NONE, NONE, NONE, FROM_NORTH, POP_NORTH, 0, 1, 0, 0);
+            else if (slot == LANES_DRAIN_SLOT)
+                entry = route_entry(NONE, NONE, NONE, NONE, NONE, 0, 0, 0, 1, 0);
+            else if (slot >= LANES_READ_SLOT && slot < LANES_READ_SLOT + 16)
+                entry = route_entry(FROM_RESULT, NONE, NONE, NONE, NONE, 0, 0, 0, 0, slot - LANES_READ_SLOT);
+            register_write(4'd0, slot[7:0], entry);
+        end
+        register_write(4'd0, SCHEDULE_LAST, LANES_LAST_SLOT);
+        register_write(TOP, DESKEW_ENABLE, 32'h001);
+
+        // Start, then feed the weights and activations into north0
+        routes_clear();
+        expect_clear_all();
+        expect_strict[0] = 1'b0;
+        seen = output_count[0];
+        register_write(ALL_TILES, SCHEDULE_CONTROL, 32'd1);
+        register_write(TOP, RUN_CONTROL, 32'd1);
+        for (int group = 0; group < 3; group++) list_words[0][group] = weights[group];
+        for (int index = 0; index < LANES_ACTIVATIONS; index++) list_words[0][3 + index] = activations[index];
+        list_head[0] = 0;
+        list_tail[0] = 3 + LANES_ACTIVATIONS;
+        source_mode[0] = SOURCE_LIST;
+        note($sformatf("weights %h %h %h loaded as groups 1 to 3", weights[0], weights[1], weights[2]));
+
+        // Compare each result word as it leaves
+        received = 0;
+        waited = 0;
+        while (received < 16 && waited < 400) begin
+            core_wait(1);
+            waited++;
+            if (output_count[0] != seen) begin
+                seen = output_count[0];
+                word = last_word[0];
+                if (word !== expected[received])
+                    fail($sformatf("result index %0d reads %h, expected %h", received, word, expected[received]));
+                received++;
+            end
+        end
+        if (received != 16) fail($sformatf("north0 sent %0d of the 16 result words", received));
+        note($sformatf("%0d result words compared, %0d of them from lanes", received, lanes / 2));
+
+        // The next pass's first pop finds no word, so the cluster stays frozen and sends nothing more
+        core_wait(40);
+        if (output_count[0] != seen) fail($sformatf("north0 sent %0d words after the results", output_count[0] - seen));
+        register_read(TOP, STATUS, status);
+        if (status[0] != 1'b1) fail($sformatf("STATUS reads %h, the cluster did not freeze after the pass", status));
+        read_expect(TOP, FREEZE_CAUSE, 32'h0000_1000, 32'h0000_1000);
+        check_clean_status("after the lane count run");
+        expect_strict[0] = 1'b1;
+    endtask
+
     // Sequence
 
     initial begin : watchdog
@@ -2699,21 +2806,22 @@ module dfc_cluster_tb;
         wait_resets_done();
         note($sformatf("out of reset, clock period %0.3f ns", period_ns));
         if (test_name != "ring_access" && test_name != "model") read_identity();
-        case (test_name)
-            "workload": test_workload();
-            "idle": test_idle();
-            "edge_stall": test_edge_stall();
-            "tile_overfill": test_tile_overfill();
-            "hop_latency": test_hop_latency();
-            "startup": test_startup();
-            "loopback": test_loopback();
-            "sparse": test_sparse();
-            "core_reset": test_core_reset();
-            "ring_reset": test_ring_reset();
-            "ring_access": test_ring_access();
-            "model": test_model();
-            default: fail($sformatf("unknown test %s", test_name));
-        endcase
+
+        // Pick the run with if, because Icarus compares a string against case items as a plain vector
+        if (test_name == "workload") test_workload();
+        else if (test_name == "idle") test_idle();
+        else if (test_name == "edge_stall") test_edge_stall();
+        else if (test_name == "tile_overfill") test_tile_overfill();
+        else if (test_name == "hop_latency") test_hop_latency();
+        else if (test_name == "startup") test_startup();
+        else if (test_name == "loopback") test_loopback();
+        else if (test_name == "sparse") test_sparse();
+        else if (test_name == "core_reset") test_core_reset();
+        else if (test_name == "ring_reset") test_ring_reset();
+        else if (test_name == "ring_access") test_ring_access();
+        else if (test_name == "model") test_model();
+        else if (test_name == "lanes") test_lanes();
+        else fail($sformatf("unknown test %s", test_name));
         core_wait(5);
         finish_bench();
     end

@@ -106,6 +106,7 @@ a change lands. You can run each of its steps alone:
 | `signoff lock` | the locked limits against the lock |
 | `make model-test` | the reference model, and that its case files in `tests/cases` are current |
 | `make fourstate`, `make fourstate-selftest` | no control output unknown after reset, in Icarus |
+| `make lanes-bench`, `make lanes-bench-selftest` | the cluster testbench at 8, 16 and 24 lanes, in Icarus |
 | `signoff run signoff/dfc_cluster.toml --only lock,design,bench,coverage,mutants` | the cluster RTL with the testbench, coverage and mutants |
 | `make tile-place`, `make tile-check`, `make tile-check-bad` | the tile flow through placement and its floorplan and scan targets |
 | `signoff run signoff/dfc_tile.toml --early build/dfc_tile/results/asap7/dfc_tile/base/3_place.odb` | the placed tile's constraints and taps |
