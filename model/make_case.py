@@ -205,12 +205,14 @@ def main():
     parser = argparse.ArgumentParser(description="Write the model_* case files.")
     parser.add_argument("--output", default=CASES, help="directory for the .mem files")
     parser.add_argument("--trials", type=int, default=4, help="randomized freeze runs to compare")
+    parser.add_argument("--lanes", type=int, default=model.LANES, choices=(8, 16, 24), help="MAC lanes per tile")
     arguments = parser.parse_args()
+    lanes = arguments.lanes
 
     # Build and run without freezes from the testbench
-    print("building schedule and inputs, seed %d" % SEED)
-    config, inputs = build_case()
-    cluster, expected, problems = simulate(config, inputs)
+    print("building schedule and inputs at %d lanes, seed %d" % (lanes, SEED))
+    config, inputs = build_case(lanes)
+    cluster, expected, problems = simulate(config, inputs, lanes)
     if problems:
         raise SystemExit("reference run failed:\n  " + "\n  ".join(problems))
     for stream, deskew in enumerate(cluster.deskews):
@@ -222,7 +224,7 @@ def main():
     # Repeat with random input gaps and output stalls
     for trial in range(arguments.trials):
         rng = random.Random(SEED + 1 + trial)
-        cluster, observed, problems = simulate(config, inputs, rng=rng, gap=0.3, stall_rate=0.02)
+        cluster, observed, problems = simulate(config, inputs, lanes, rng=rng, gap=0.3, stall_rate=0.02)
         problems += model.compare_streams(expected, observed)
         print("trial %d: %d edges, %d active, %s" % (
             trial, cluster.edges, cluster.active_edges, "match" if not problems else "MISMATCH"))

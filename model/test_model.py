@@ -39,12 +39,12 @@ class CountedTest(unittest.TestCase):
         return result
 
 
-def start_tile(table, preload=()):
+def start_tile(table, preload=(), lanes=model.LANES):
     """Tile with the given entries, primed, with words written during priming.
 
     preload: (port, word) pairs, one per priming edge.
     """
-    tile = model.Tile()
+    tile = model.Tile(lanes=lanes)
     for slot in range(model.TABLE_ENTRIES):
         tile.write(model.ROUTE_ENTRY + slot, table[slot] if slot < len(table) else 0)
     tile.write(model.SCHEDULE_LAST, len(table) - 1)
@@ -235,6 +235,56 @@ class FreezeTests(CountedTest):
 
     def test_deskew_overflows_when_too_shallow(self):
         self.assertTrue(freeze_claims.deskew_reach("pipelined", depth=15)[1])
+
+
+class LaneTests(CountedTest):
+
+    def test_identity_follows_lanes(self):
+        for lanes in (8, 16, 24):
+            cluster = model.Cluster(lanes)
+            self.assertEqual(cluster.read(model.TARGET_TOP, model.IDENTITY), 0x44464300 + lanes)
+            self.assertEqual([len(tile.weights) for tile in cluster.tiles], [lanes] * len(cluster.tiles))
+
+    def weight_groups(self, lanes):
+        # Load groups 1 to 3, accumulate three north words, drain, then read every result word
+        rng = random.Random(lanes)
+        weights = [rng.getrandbits(64) for _ in range(3)]
+        activations = [rng.getrandbits(64) for _ in range(3)]
+        table = [model.encode_entry(weight_load=group, pop=("north",)) for group in (1, 2, 3)]
+        table += [model.encode_entry(mac_select=1, accumulate=1, pop=("north",))] * 3
+        table += [model.encode_entry(drain=1), 0, 0]
+        table += [model.encode_entry(north_select=5, result_index=index) for index in range(lanes // 2)]
+        tile = start_tile(table, [("north", word) for word in weights + activations], lanes)
+        outputs = [step(tile)["north"] for _ in table]
+
+        # Work out each lane's sum apart from the model
+        sums = []
+        for lane in range(lanes):
+            weight = model.signed_byte(weights[lane // 8], lane % 8)
+            sums.append(sum(model.signed_byte(word, lane % 8) * weight for word in activations))
+        expected = [(sums[2 * index + 1] & model.MASK32) << 32 | (sums[2 * index] & model.MASK32)
+                    for index in range(lanes // 2)]
+        self.assertEqual(outputs[9:], expected)
+        self.assertEqual(tile.results, sums)
+        self.assertEqual(tile.violations, [])
+
+    def test_weight_groups_at_8_lanes(self):
+        self.weight_groups(8)
+
+    def test_weight_groups_at_24_lanes(self):
+        self.weight_groups(24)
+
+    def test_case_at_8_lanes(self):
+        with tempfile.TemporaryDirectory() as directory:
+            subprocess.run([sys.executable, os.path.join(HERE, "make_case.py"), "--output", directory, "--trials", "0",
+                            "--lanes", "8"], check=True, stdout=subprocess.DEVNULL)
+            config = model.read_config(os.path.join(directory, "model_config.mem"))
+            inputs = model.read_streams(os.path.join(directory, "model_input.mem"))
+            expected = model.read_streams(os.path.join(directory, "model_expect.mem"))
+        cluster, observed, problems = make_case.simulate(config, inputs, 8, rng=random.Random(4), gap=0.5, stall_rate=0.05)
+        self.assertEqual(problems, [])
+        self.assertEqual(model.compare_streams(expected, observed), [])
+        self.assertEqual(cluster.read(model.TARGET_TOP, model.IDENTITY), 0x44464308)
 
 
 class CaseTests(CountedTest):
