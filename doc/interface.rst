@@ -25,6 +25,11 @@ SKEW_DEPTH 16      words in each deskew buffer, not counting its read register
 SKEW_HIGH  12      deskew level at which its boundary stall output is raised
 ========== ======= ==========================================================
 
+These are constants of the design, not module parameters. ``LANES`` is set for
+the tile and the cluster together by the macro ``DFC_LANES`` when the design is
+compiled (``+define+DFC_LANES=8``, for example), because the tile is hardened
+once and placed eight times.
+
 Clocks and resets
 -----------------
 

@@ -50,11 +50,8 @@ the stage's input files, the flow settings (thread count, excluded cells) and th
 pin script reruns the floorplan and what follows. To work on the cluster without rebuilding the tile after
 an RTL change, hold the tile's views with ``make -o tile-views cluster-place``.
 
-Both levels are built at the RTL's 16 lanes. ``LANES=8`` or ``LANES=24`` on the make command line sets the lane
-count of both levels: the tile is synthesized with it, and the cluster's RTL hands its own ``LANES`` to every tile
-instance. The cluster's synthesis reads its RTL through ``flow/scripts/cluster_canonicalize.tcl``, which takes
-that parameter off the tile instances, because the hardened tile's Liberty cell has none. Use a build folder of
-its own for each lane count.
+Both levels are built at the RTL's 16 lanes. ``LANES=8`` or ``LANES=24`` on the make command line defines
+``DFC_LANES`` for the synthesis of both levels. Use a build folder of its own for each lane count.
 
 A cluster built in another work folder (``make cluster-place CLUSTER_WORK=build/NAME``) keeps its stamps
 in that folder, so a trial never touches the main build.

@@ -7,11 +7,10 @@ STAGE := flow/stage.sh
 # The platform overwrites DONT_USE_CELLS in its own config, so it is given on make's command line.
 # DFFHQx4 is kept out because it has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-# LANES, when given, sets the lane count of both levels: the tile is hardened with it and the cluster's RTL hands
-# its own LANES to every tile instance. Left empty, both take the RTL's default of 16.
+# LANES, when given, sets DFC_LANES for both levels' synthesis. Left empty, the RTL's default of 16 holds.
 LANES ?=
-LANES_PARAMS = $(if $(LANES),VERILOG_TOP_PARAMS='LANES $(LANES)')
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(LANES_PARAMS)
+LANES_DEFINE = $(if $(LANES),VERILOG_DEFINES=-DDFC_LANES=$(LANES))
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(LANES_DEFINE)
 export FLOW_SETTINGS := FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE)$(if $(LANES), LANES=$(LANES))
 
 # Tile
@@ -115,7 +114,7 @@ CLUSTER_TILE_VIEW_STAGE ?= 6_final
 CLUSTER_ORFS := $(ORFS) DESIGN_CONFIG=$(CLUSTER_CONFIG) WORK_HOME=$(CLUSTER_WORK) TILE_VIEWS=$(CLUSTER_TILE_VIEWS)
 CLUSTER_RTL = $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/cluster/*.v))
 
-.PHONY: cluster-tile-views cluster-synth cluster-synth-run cluster-floorplan cluster-place cluster-cts cluster-route cluster-final cluster-check cluster-timing
+.PHONY: cluster-tile-views cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final cluster-check cluster-timing
 
 # Write the tile views that the cluster reads into a folder of its own
 # The tile flow rewrites its views at every stage, so the cluster keeps the set that it was built with.
@@ -127,17 +126,8 @@ cluster-synth:
 	$(STAGE) $(CLUSTER_WORK) synth "" $(CLUSTER_RESULTS)/1_synth.odb \
 	    $(CLUSTER_RTL) $(CLUSTER_CONFIG) constraints/dfc_cluster_flow.sdc flow/scripts/synth.tcl \
 	    $(CLUSTER_TILE_VIEWS)/dfc_tile.lef $(CLUSTER_TILE_VIEWS)/dfc_tile_slow.lib $(CLUSTER_TILE_VIEWS)/dfc_tile_fast.lib \
-	    flow/scripts/cluster_canonicalize.tcl \
-	    -- $(MAKE) --no-print-directory cluster-synth-run
+	    -- $(CLUSTER_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	@cat $(CLUSTER_REPORTS)/synth_cells.txt
-
-# The cluster's RTL is read by a script of its own (flow/scripts/cluster_canonicalize.tcl), which takes the tile
-# instances' LANES off the macro, through the flow's synthesis target; its log is then renamed for that step.
-CLUSTER_LOGS := $(CLUSTER_WORK)/logs/asap7/dfc_cluster/base
-cluster-synth-run:
-	$(CLUSTER_ORFS) do-yosys SYNTH_SCRIPT=flow/scripts/cluster_canonicalize.tcl
-	mv $(CLUSTER_LOGS)/1_2_yosys.log $(CLUSTER_LOGS)/1_1_yosys_canonicalize.log
-	$(CLUSTER_ORFS) do-yosys do-1_synth
 
 cluster-floorplan: cluster-synth
 	$(STAGE) $(CLUSTER_WORK) floorplan synth $(CLUSTER_RESULTS)/2_floorplan.odb \

@@ -1,8 +1,6 @@
 // Cluster top
 
-module dfc_cluster #(
-    parameter LANES = 16
-) (
+module dfc_cluster (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         ring_clk,
@@ -41,6 +39,7 @@ module dfc_cluster #(
     output wire [16:0]  scan_out
 );
 
+    localparam LANES = `DFC_LANES;
     localparam [31:0] IDENTITY = 32'h4446_4300 + LANES;
 
     // Resets
@@ -386,7 +385,7 @@ module dfc_cluster #(
     );
 
     // Tiles, row 0 north and column 0 west
-    dfc_tile #(.LANES(LANES)) u_tile_r0_c0 (
+    dfc_tile u_tile_r0_c0 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+0]),
         .clock_enable      (tile_clock_enable),
@@ -431,7 +430,7 @@ module dfc_cluster #(
         .scan_out          (tile_scan_out[3:0])
     );
 
-    dfc_tile #(.LANES(LANES)) u_tile_r0_c1 (
+    dfc_tile u_tile_r0_c1 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+1]),
         .clock_enable      (tile_clock_enable),
@@ -476,7 +475,7 @@ module dfc_cluster #(
         .scan_out          (tile_scan_out[7:4])
     );
 
-    dfc_tile #(.LANES(LANES)) u_tile_r0_c2 (
+    dfc_tile u_tile_r0_c2 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+2]),
         .clock_enable      (tile_clock_enable),
@@ -521,7 +520,7 @@ module dfc_cluster #(
         .scan_out          (tile_scan_out[11:8])
     );
 
-    dfc_tile #(.LANES(LANES)) u_tile_r0_c3 (
+    dfc_tile u_tile_r0_c3 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+3]),
         .clock_enable      (tile_clock_enable),
@@ -566,7 +565,7 @@ module dfc_cluster #(
         .scan_out          (tile_scan_out[15:12])
     );
 
-    dfc_tile #(.LANES(LANES)) u_tile_r1_c0 (
+    dfc_tile u_tile_r1_c0 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+4]),
         .clock_enable      (tile_clock_enable),
@@ -611,7 +610,7 @@ module dfc_cluster #(
         .scan_out          (tile_scan_out[19:16])
     );
 
-    dfc_tile #(.LANES(LANES)) u_tile_r1_c1 (
+    dfc_tile u_tile_r1_c1 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+5]),
         .clock_enable      (tile_clock_enable),
@@ -656,7 +655,7 @@ module dfc_cluster #(
         .scan_out          (tile_scan_out[23:20])
     );
 
-    dfc_tile #(.LANES(LANES)) u_tile_r1_c2 (
+    dfc_tile u_tile_r1_c2 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+6]),
         .clock_enable      (tile_clock_enable),
@@ -701,7 +700,7 @@ module dfc_cluster #(
         .scan_out          (tile_scan_out[27:24])
     );
 
-    dfc_tile #(.LANES(LANES)) u_tile_r1_c3 (
+    dfc_tile u_tile_r1_c3 (
         .clk               (clk),
         .rst_n             (core_reset_n[RESET_TILE+7]),
         .clock_enable      (tile_clock_enable),

@@ -1,8 +1,6 @@
 // Kumquat-DFC core tile
 
-module dfc_tile #(
-    parameter LANES = 16
-) (
+module dfc_tile (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        clock_enable,
@@ -47,6 +45,7 @@ module dfc_tile #(
     output wire [3:0]  scan_out
 );
 
+    localparam LANES = `DFC_LANES;
     localparam LOOKAHEAD = 6;
     localparam FIFO_HIGH = 4;
 
