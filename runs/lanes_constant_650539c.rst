@@ -1,0 +1,89 @@
+Lane count of both levels, and the ECO route within the route stage's guides
+===========================================================================
+
+Cause and fix
+-------------
+
+The cluster instantiated its eight tiles without a parameter override, so a cluster built at 8 or 24 lanes
+held 16-lane tiles and only ``IDENTITY`` followed its ``LANES``. ``2dc7a7c`` gave each tile instance
+``#(.LANES(LANES))``. That override breaks the tile's sign-off, because the cluster's RTL is the bench through
+which the tile is tested, and the hardened tile's netlist has no such parameter. The tile's sign-off run on the
+build below, at ``dab87ed``, read:
+
+::
+
+   FAIL  design       13 of 14 items passed
+           fail bench/parameters: 8 overrides of the design's parameters: rtl/cluster/dfc_cluster.v:389 dfc_tile #, ...
+   ERROR power        the bench does not build: %Error-PINNOTFOUND: rtl/cluster/dfc_cluster.v:389:17: Parameter not found: 'LANES'
+   ERROR gatesim      (same), ERROR mutants (same), ERROR ir (same)
+
+``650539c`` makes ``LANES`` a constant of both levels instead: ``dfc_tile`` and ``dfc_cluster`` take it as a
+localparam from the macro ``DFC_LANES`` (``rtl/common/dfc_lanes.v``, 16 unless defined), so one setting decides
+both levels and neither can be set apart. The flow's ``LANES`` defines it for both levels' synthesis. The lock and
+design checks of both levels pass on that tree.
+
+Equivalence at 16 lanes
+-----------------------
+
+Synthesis of each commit at 16 lanes, the cluster against the committed tile views, at 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - ``af51be6`` (before the fix)
+     - ``2dc7a7c`` (instance override)
+     - ``650539c`` (``DFC_LANES``)
+   * - tile ``1_synth.odb`` (SHA-1)
+     - not rebuilt; tile RTL as at ``2dc7a7c``
+     - ``9893f2f55558b97be279``
+     - ``9893f2f55558b97be279``
+   * - cluster ``1_synth.odb`` (SHA-1)
+     - ``90258b79419ec87881b9``
+     - ``90258b79419ec87881b9``
+     - ``7989cb9afc91f00e372f``
+   * - cluster ``1_2_yosys.v``
+     - reference
+     - differs only in the source positions of the eight tile instances
+     - differs only in source positions (``src`` attributes); identical once they are removed
+
+The tile's synthesized database is the same at every commit, so its routed database of the build below is the
+one that ``650539c`` builds. The cluster's netlist is the same cell for cell and net for net; its database differs
+in the source positions that it stores, and no byte comparison of the later stages of ``650539c`` was run. The
+sign-off command's own ``equiv`` and ``rtl`` checks judge the routed netlist against the RTL of ``650539c``
+(section Sign-off).
+
+At 8 lanes the same flow synthesizes the tile to 19,696 cells (26,176 at 16) and the cluster's top to 29,289
+(29,267); ``make lanes-bench`` checks the cluster at 8, 16 and 24 lanes in simulation.
+
+Build
+-----
+
+A fresh clone of ``2dc7a7c`` built the tile to ``6_final``, the cluster's tile views and the cluster through its ECO
+edit stage (``make tile-final``, ``make cluster-tile-views``, ``make cluster-eco``, ``NUM_CORES=12``) from an empty
+build folder, from 08:37 UTC on 2026-12-24. The chain was stopped as the ECO edit stage began, the clone was moved to
+``dab87ed`` and ``make signoff NUM_CORES=12 SIGNOFF_TILE_JOBS=3`` ran on the same build folder from 12:17; every stage
+through the cluster's final stage was skipped on unchanged stamps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - tile, synthesis to ``6_final``
+     - detailed route 9,112, 1,036, 707, 12, 4, 4, 0 violations by pass (40 min 52 s), as in the runs of
+       ``8a80f49`` and ``b6abc08``
+   * - cluster detailed route
+     - 27,623, 4,417, 3,250, 142, 4, 2, 2, 0 violations by pass, as in the run of ``b6abc08``
+   * - ECO edit stage (``dab87ed``)
+     - 519 hold buffers; slow setup +21.4 ps, hold +18.3 ps, fast hold +8.1 ps, 0 slew and capacitance
+       violations, as at ``aa504e0``
+   * - ECO route (``dab87ed``)
+     - 26 buffers without a load removed; 44,703 signal nets keep their 521,542 guides, 1,320 get new ones; the
+       detailed router read 536,439 guides and ended its first pass at 27,940 violations
+
+Status
+------
+
+The ECO route was running when this record was written. The cluster is to be signed off at ``650539c`` on this
+build's databases, and the tile's sign-off at ``650539c`` was running.

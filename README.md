@@ -58,49 +58,33 @@ Changes after that run, not yet in a clean run:
   took (three ports on the run of `8a80f49`), and a buffer beside each tile output whose top loads lie more than
   50 um away (180 nets), since no design repair buffers a net that a tile drives.
 - `36c0ce0`: the ECO repairs hold to 20 ps and slew to a 30% margin before its whole re-route (10 ps and 25%
-  before; the re-route of the run of `8a80f49` cost a fast hold path at least 10.1 ps). On the trial below this
+  before; the re-route of the run of `8a80f49` cost a fast hold path at least 10.1 ps). On the pack trial of `e66d4fb` this
   margin made the ECO add 10,918 hold buffers on 14,264 endpoints (55 at 10 ps on the run of `8a80f49`) and
   unroute 10,231 nets (610 before), which its log's last count (111) hides (`runs/cluster_pack_ports.rst`).
 - The ECO's hold margin is 10 ps again since `74ae252`: on the same trial database the edit
   stage then adds 519 hold buffers, unroutes 602 nets and reaches +8.1 ps at FF, against +4.5 ps at 20 ps.
 - `e66d4fb`: the top registers' edge read registers join their edge's stall group, so that none stands in the
   channel between the tile rows with a net round a tile (339.4 ps at global route on the first trial).
-- `b6abc08`: the ECO's route keeps the wires of every net that its edit stage left routed and routes only the
-  nets that the edit stage unrouted (21,296 of 56,372 nets on the trial below), in place of the whole re-route;
-  after three stops of the detailed router on a pin without an access point (DRT-1231) it falls back to the
-  whole re-route.
 
-A routed trial of `e66d4fb` (its own clone, on a copy of the run of `8a80f49`'s build, every cluster stage from
-placement on at 12 threads) reads at global route no overflow, setup +3.4 ps and hold +17.4 ps in `sta` at SS,
-and no slew or capacitance violator (`runs/cluster_pack_ports.rst`). Signed off at its ECO stage it reads SIGNOFF
-FAIL with 27 checks passed: setup -4.2 ps on `config_address[1]` into `u_tile_r0_c3` after the ECO's re-route
-cost 24.3 ps, and one pin at 320.3 ps against 320 ps; hold +4.4 ps. The project's own checks on the trial's
-databases pass: flat timing (slow setup +3.8 ps on the same path, fast hold 0.0 ps), the power ratio (6.64%),
-the drop maps (stack 2.190% and 2.095% against 3%), floorplan and abstract checks. It is not a clean run, and
-the design is signed off only by one.
+Since `650539c` the lane count is one constant of both levels, `DFC_LANES` (16 unless defined): before it, the
+cluster's `LANES` reached only `IDENTITY` and every tile kept 16 lanes. `make lanes-bench` checks the cluster at 8,
+16 and 24 lanes and fails on the old cluster. At 16 lanes the tile's synthesized database is byte for byte the
+same as before and the cluster's netlist differs only in source positions (`runs/lanes_constant_650539c.rst`).
 
-A clean `make signoff` of `b6abc08` (fresh clone, empty build folder, 12 threads) ran from 18:03 UTC on
-2026-12-23: `dfc_tile` SIGNOFF PASS again (same figures), and the cluster routed to `6_final` byte for byte as
-the trial above. It was stopped at 22:01 as its ECO began, since its 20 ps hold margin was by then known to pad
-14,264 endpoints. Its build was copied and `make signoff` continued there at `aa504e0` (ECO hold margin 10 ps):
-every stage through the cluster's final stage skipped on unchanged stamps, the ECO edit reached setup +21.4 ps,
-hold +18.3 ps at SS and +8.1 ps at FF with 519 hold buffers and 602 unrouted nets, and its route, keeping the
-wires of 44,703 nets, stopped in its first try with DRT-1231 on two deskew storage pins in pass 2, after 1 h
-13 min. The second try stopped the same way in the same pass on a third pin; a third try was running at the
-end of the session, after which the stage falls back to the whole re-route (`runs/signoff_continued_aa504e0.rst`).
-That continued run is not a clean run and has no cluster sign-off.
+Since `4b82dc4` the ECO's route routes every signal net again, each net that the edit did not change within the
+route stage's guides; the route that kept wires stopped with DRT-1231 on every try at `aa504e0`
+(`runs/signoff_continued_aa504e0.rst`). Its first run on the cluster, on a build of `2dc7a7c` continued at
+`dab87ed`, and the sign-off of both levels at `650539c` on that build's databases were running when this README was
+last written (`runs/lanes_constant_650539c.rst`). That build is not a clean run of `650539c`, which is still owed.
 
-CI passed in a fresh clone with an empty HOME at `693eecb` (15 passed, 0 failed), as before at `e66d4fb`, `97273be` and
-`8a80f49`.
+CI passed in a fresh clone with an empty HOME at `693eecb` (15 passed, 0 failed). At `569a54a` it read 16 passed and
+1 failed: the tile's design check found the instance override of `2dc7a7c`, which `650539c` removes.
 
 Known weaknesses:
 
-- The ECO's whole re-route moved wires that its edit stage had timed: it cost the worst setup path 8.3 ps on
-  the run of `8a80f49` and 24.3 ps on the trial of `e66d4fb`, and moved a fast hold path from at least +10.0 ps
-  to -0.1 ps. Since `b6abc08` the route keeps every net that the edit stage left routed, but the detailed router
-  then stops with DRT-1231 (a pin without an access point) once it rips up kept nets, as on earlier ECOs; each
-  retry restarts the whole route (about 1 h 15 min to the stop), and after three the stage falls back to the
-  whole re-route. The ECO stage is the open item of the cluster's closure.
+- The ECO's route has run once on the cluster (above). Before `4b82dc4` its whole re-route moved wires that the
+  edit stage had timed (24.3 ps of setup on the trial of `e66d4fb`), and keeping the wires of unchanged nets
+  stopped the detailed router with DRT-1231.
 - On the trial of `e66d4fb`, flat timing read fast hold 0.0 ps from a tile's `config_read_data[6]` into the
   top's deskew storage: no margin at FF for a tile output into the top when both levels are timed flat.
 - A tile's outputs drive weakly: about 72 ps into 11.5 fF at SS on a stall output, and the view of the current
@@ -115,6 +99,11 @@ Known weaknesses:
 - The bench cannot assert that every tile's `clock_enable` falls in the same cycle, because it reads only the
   cluster's ports. The equivalence of the enable register and its copy is argued in the specification
   (section Cluster top).
+- The model's case generator stops at 24 lanes, because twelve result words per tile and its quiet tail do not fit
+  in its 32-slot schedule, so the model's own case runs at 8 and 16 lanes only. The model flags a `result_index`
+  of `LANES/2` or more as a schedule error with an unknown word, where the interface gives a zero word; only the
+  testbench checks those zero words. The workload's `macs_per_cycle` is the lane count read from `IDENTITY` times the
+  active slots, not a count of products, so only the result check catches lanes that compute nothing.
 - Some mutants change no port and cannot be caught: in the cluster, the lost reset of a tile's south output
   valid (the active marker and the receiving FIFO's own reset hide it); in the tile, survivors 12 and 22 (a
   full or overflowing staging FIFO, which the depth and watermark rule out) and 94 (data held in an empty
