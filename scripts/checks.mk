@@ -13,10 +13,11 @@ model-test:
 	python3 model/test_model.py
 
 # Cluster testbench at 8, 16 and 24 lanes, in Icarus
-# The sign-off bench overrides no parameter of the cluster, so tests/lanes/dfc_cluster_lanes.v sets LANES by defparam.
+# The lane count is the DFC_LANES macro, which sets the tile and the cluster together.
 LANES_BENCH_DIR ?= build/lanes
 LANES_BENCH = FLOW_HOME=$(FLOW_HOME) scripts/lanes_bench.sh
 LANES_SELFTEST = $(LANES_BENCH_DIR)/selftest
+LANES_SELFTEST_TILE = $(LANES_SELFTEST)/dfc_tile.v
 
 .PHONY: lanes-bench lanes-bench-selftest
 
@@ -24,16 +25,29 @@ lanes-bench:
 	LANES_BENCH_DIR=$(LANES_BENCH_DIR) $(LANES_BENCH)
 
 # Show that the runs fail when every tile keeps 16 lanes whatever the cluster's count
+# The bench compiles a copy of the tile with 16 written in place of DFC_LANES, so that no tile source at a fixed
+# count is kept in the tree.
 lanes-bench-selftest:
 	@rm -rf $(LANES_SELFTEST)
 	@mkdir -p $(LANES_SELFTEST)
-	@LANES_BENCH_DIR=$(LANES_SELFTEST) $(LANES_BENCH) --tile-lanes 16 lanes:8 lanes:24 workload:24 \
+	@echo "lanes_bench: writing a tile held at 16 lanes to $(LANES_SELFTEST_TILE)"
+	@sed 's/`DFC_LANES/16/g' rtl/tile/dfc_tile.v > $(LANES_SELFTEST_TILE)
+	@! grep -q DFC_LANES $(LANES_SELFTEST_TILE)
+	@! cmp -s rtl/tile/dfc_tile.v $(LANES_SELFTEST_TILE)
+	@LANES_BENCH_DIR=$(LANES_SELFTEST) $(LANES_BENCH) --tile $(LANES_SELFTEST_TILE) lanes:8 lanes:24 workload:24 \
 	    > $(LANES_SELFTEST)/run.log 2>&1; \
-	code=$$?; grep '^lanes_bench:' $(LANES_SELFTEST)/run.log; \
-	[ $$code -ne 0 ] && [ $$(grep -c '^lanes_bench: FAIL' $(LANES_SELFTEST)/run.log) -eq 3 ] \
-	    && grep 'result index 4 reads [0-9a-f]*, expected 0000000000000000' $(LANES_SELFTEST)/lanes_8.log \
-	    && grep 'result index 8 reads 0000000000000000, expected [0-9a-f]*$$' $(LANES_SELFTEST)/lanes_24.log \
-	    && grep -m 1 'wrong word on north0 at edge [0-9]*: 0000000000000000, expected' $(LANES_SELFTEST)/workload_24.log
+	code=$$?; grep '^lanes_bench:' $(LANES_SELFTEST)/run.log; [ $$code -ne 0 ]
+	@! grep 'did not compile' $(LANES_SELFTEST)/run.log
+	@[ $$(grep -c '^lanes_bench: FAIL' $(LANES_SELFTEST)/run.log) -eq 3 ]
+# Check index 4 at 8 lanes, index 8 at 24 and the workload's result words 8 to 11 on north0
+	@grep 'result index 4 reads [0-9a-f]*, expected 0\{16\}$$' $(LANES_SELFTEST)/lanes_8.log
+	@grep 'result index 8 reads 0\{16\}, expected [0-9a-f]*$$' $(LANES_SELFTEST)/lanes_24.log
+	@grep -E 'on north0 at edge [0-9]+: 0{16}, expected|duplicated word 0{16} on north0' \
+	    $(LANES_SELFTEST)/workload_24.log > $(LANES_SELFTEST)/north0_zero.txt; \
+	cat $(LANES_SELFTEST)/north0_zero.txt; [ $$(wc -l < $(LANES_SELFTEST)/north0_zero.txt) -eq 4 ]
+	@grep 'workload: 3 result words missing on north0$$' $(LANES_SELFTEST)/workload_24.log
+	@[ $$(grep -c 'BENCH FAIL.* north0' $(LANES_SELFTEST)/workload_24.log) -eq 5 ]
+	@echo "lanes_bench: selftest PASS, the tile held at 16 lanes fails at 8 and 24"
 
 # Scan shift through every chain, on the placed, final or ECO databases
 # Each chain list is read from beside its database. A stage that reorders the top's segments (7_eco) writes

@@ -4,15 +4,25 @@ set -uo pipefail
 
 out=${LANES_BENCH_DIR:-build/lanes}
 cells="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-tile_lanes=""
-if [ "${1:-}" = "--tile-lanes" ]; then
-    tile_lanes=$2
+
+# Take another tile source in place of rtl/tile/dfc_tile.v
+tile=rtl/tile/dfc_tile.v
+if [ "${1:-}" = "--tile" ]; then
+    tile=$2
     shift 2
 fi
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
     runs=(lanes:8 lanes:16 lanes:24 workload:8 workload:24)
 fi
+
+# List the RTL with the lane count macro ahead of its users
+sources=(rtl/common/*.v)
+for file in rtl/tile/*.v; do
+    if [ "$file" = rtl/tile/dfc_tile.v ]; then sources+=("$tile"); else sources+=("$file"); fi
+done
+sources+=(rtl/cluster/*.v)
+
 mkdir -p "$out"
 declare -A built
 failed=0
@@ -25,14 +35,11 @@ for run in "${runs[@]}"; do
 
     # Compile the bench once for each lane count
     if [ -z "${built[$lanes]:-}" ]; then
-        echo "lanes_bench: compiling the cluster at $lanes lanes${tile_lanes:+, every tile held at $tile_lanes}"
-        define=()
-        if [ -n "$tile_lanes" ]; then define=(-DTILE_LANES="$tile_lanes"); fi
+        echo "lanes_bench: compiling the cluster with DFC_LANES=$lanes, tile from $tile"
         rm -f "$sim"
         built[$lanes]=no
-        if iverilog -g2012 -o "$sim" -s dfc_cluster_tb -s dfc_cluster_lanes -Pdfc_cluster_lanes.LANES="$lanes" "${define[@]}" \
-            tb/dfc_cluster_tb.sv tests/lanes/dfc_cluster_lanes.v rtl/common/*.v rtl/tile/*.v rtl/cluster/*.v "$cells" \
-            > "$out/compile_$lanes.log" 2>&1; then
+        if iverilog -g2012 -o "$sim" -s dfc_cluster_tb -DDFC_LANES="$lanes" \
+            "${sources[@]}" tb/dfc_cluster_tb.sv "$cells" > "$out/compile_$lanes.log" 2>&1; then
             built[$lanes]=yes
         else
             grep -v "sorry: ifnone" "$out/compile_$lanes.log" | head -n 10 | sed 's/^/    /'

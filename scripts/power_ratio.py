@@ -120,8 +120,9 @@ def simulate_windows(out, flow_home, databases, stages):
 
     # Find each window on the RTL
     bench = ["tests/power/trace.vlt", str(cells)]
-    rtl = sorted(str(path) for folder in ("rtl/common", "rtl/tile", "rtl/cluster")
-                 for path in pathlib.Path(folder).glob("*.v"))
+    # List rtl/common first, because the tile and the cluster use its DFC_LANES macro.
+    rtl = [str(path) for folder in ("rtl/common", "rtl/tile", "rtl/cluster")
+           for path in sorted(pathlib.Path(folder).glob("*.v"))]
     rtl_harness = build_harness("RTL", bench + rtl + ["tb/dfc_cluster_tb.sv", "tests/power/harness_main.cpp"],
                                 out / "rtl", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
     windows = {}
