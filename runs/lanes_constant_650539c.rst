@@ -82,8 +82,27 @@ through the cluster's final stage was skipped on unchanged stamps.
      - 26 buffers without a load removed; 44,703 signal nets keep their 521,542 guides, 1,320 get new ones; the
        detailed router read 536,439 guides and ended its first pass at 27,940 violations
 
+Sign-off
+--------
+
+A clone of ``650539c`` whose build folder links to this build's tile, cluster and view folders, with a sign-off
+folder of its own, ran ``signoff run signoff/dfc_tile.toml --record -j 3`` from 13:19 to about 14:00:
+
+::
+
+   PASS  equiv        5 of 5 items passed
+   PASS  rtl          5 of 5 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS dfc_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+Its figures (setup +16.8 ps, hold +8.5 ps, 7.76 mW at the workload) equal those in ``runs/signoff.csv``, which the
+run rewrote without a change. The same databases failed the tile's sign-off at ``dab87ed`` (above), so the mend of
+``650539c`` is what lets the tile pass.
+
 Status
 ------
 
-The ECO route was running when this record was written. The cluster is to be signed off at ``650539c`` on this
-build's databases, and the tile's sign-off at ``650539c`` was running.
+The ECO route was running when this record was written (3,462 violations after its third pass, against 3,250 in
+the route stage). The cluster is to be signed off at ``650539c`` on this build's databases.

@@ -74,8 +74,9 @@ same as before and the cluster's netlist differs only in source positions (`runs
 Since `4b82dc4` the ECO's route routes every signal net again, each net that the edit did not change within the
 route stage's guides; the route that kept wires stopped with DRT-1231 on every try at `aa504e0`
 (`runs/signoff_continued_aa504e0.rst`). Its first run on the cluster, on a build of `2dc7a7c` continued at
-`dab87ed`, and the sign-off of both levels at `650539c` on that build's databases were running when this README was
-last written (`runs/lanes_constant_650539c.rst`). That build is not a clean run of `650539c`, which is still owed.
+`dab87ed`, was running when this README was last written. On that build's databases `dfc_tile` reads SIGNOFF PASS
+at `650539c` (28 checks, the same figures as above); the cluster's sign-off at `650539c` follows its ECO route
+(`runs/lanes_constant_650539c.rst`). That build is not a clean run of `650539c`, which is still owed.
 
 CI passed in a fresh clone with an empty HOME at `693eecb` (15 passed, 0 failed). At `569a54a` it read 16 passed and
 1 failed: the tile's design check found the instance override of `2dc7a7c`, which `650539c` removes.
