@@ -101,8 +101,53 @@ Its figures (setup +16.8 ps, hold +8.5 ps, 7.76 mW at the workload) equal those 
 run rewrote without a change. The same databases failed the tile's sign-off at ``dab87ed`` (above), so the mend of
 ``650539c`` is what lets the tile pass.
 
+ECO route
+---------
+
+The route ran from 12:25 to 14:16 at 12 threads. Its detailed router followed the route stage pass for pass and
+ended with no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - route stage
+     - 27,623
+     - 4,417
+     - 3,250
+     - 142
+     - 4
+     - 2
+     - 2
+     - 0
+   * - ECO route
+     - 27,940
+     - 4,466
+     - 3,462
+     - 101
+     - 6
+     - 1
+     - 1
+     - 0
+
+::
+
+   eco routed: slow setup_wns 0.4 ps setup_tns 0.0 ps hold_wns 17.8 ps hold_tns 0.0 ps
+   eco routed: fast setup_wns 178.5 ps setup_tns 0.0 ps hold_wns 3.4 ps hold_tns 0.0 ps
+
+Against the edit stage (+21.4 ps setup, +8.1 ps fast hold) the route still cost 21.0 ps of setup and 4.7 ps of
+fast hold in the flow's own timing, so the old guides did not keep the timed wires as they were.
+
 Status
 ------
 
-The ECO route was running when this record was written (3,462 violations after its third pass, against 3,250 in
-the route stage). The cluster is to be signed off at ``650539c`` on this build's databases.
+The cluster's sign-off at ``650539c`` on these databases started at 14:16 (10 jobs), and the project's own checks
+on the same databases at ``dab87ed``.

@@ -78,8 +78,9 @@ route stage's guides; the route that kept wires stopped with DRT-1231 on every t
 at `650539c` (28 checks, the same figures as above); the cluster's sign-off at `650539c` follows its ECO route
 (`runs/lanes_constant_650539c.rst`). That build is not a clean run of `650539c`, which is still owed.
 
-CI passed in a fresh clone with an empty HOME at `693eecb` (15 passed, 0 failed). At `569a54a` it read 16 passed and
-1 failed: the tile's design check found the instance override of `2dc7a7c`, which `650539c` removes.
+CI passed in a fresh clone with an empty HOME at `5d4a610` (17 passed, 0 failed, the lanes bench and its self-test
+among them). At `569a54a` it read 16 passed and 1 failed: the tile's design check found the instance override of
+`2dc7a7c`, which `650539c` removes.
 
 Known weaknesses:
 
