@@ -146,8 +146,57 @@ ended with no violation:
 Against the edit stage (+21.4 ps setup, +8.1 ps fast hold) the route still cost 21.0 ps of setup and 4.7 ps of
 fast hold in the flow's own timing, so the old guides did not keep the timed wires as they were.
 
-Status
-------
+Sign-off of the cluster
+-----------------------
 
-The cluster's sign-off at ``650539c`` on these databases started at 14:16 (10 jobs), and the project's own checks
-on the same databases at ``dab87ed``.
+The same clone ran ``signoff run signoff/dfc_cluster.toml -D stage=7_eco --record -j 10`` from 14:16 to 14:56, and
+``make signoff-own-checks NUM_CORES=12`` ran at ``dab87ed`` in the build's own clone beside it:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS dfc_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run of ``8a80f49``
+     - this build, sign-off at ``650539c``
+   * - setup slack at SS
+     - -9.5 ps
+     - +0.4 ps
+   * - hold slack
+     - -4.6 ps
+     - +3.4 ps
+   * - power at the workload
+     - 80.82 mW
+     - 80.22 mW
+   * - drop at the workload
+     - 1.062%
+     - 1.061%
+   * - flat timing, slow setup and fast hold (own check)
+     - -9.5 ps and -3.6 ps
+     - +8.9 ps and +3.4 ps
+   * - power ratio (own check)
+     - 6.93%
+     - 6.67%
+   * - drop maps at 1.25 x peak, stack VDD and VSS (own check)
+     - 2.032% and 2.127%
+     - 2.111% and 2.095%
+
+Every own check passed (``fourstate``, ``lanes-bench`` and its self-test, both scan shifts, the scan false path,
+both floorplan checks, the abstracts, flat timing, the power ratio, the drop maps). The RTL simulations among them
+ran at ``dab87ed``; CI ran them at ``5d4a610`` with the same result. ``make views`` and the layout picture of this
+build were not made.
+
+What it decided
+---------------
+
+- One constant for both levels passes the tile's sign-off, where the instance override failed it.
+- The ECO route within the route stage's guides never stopped and converged as the route stage did, but it still
+  cost 21 ps of setup, so the cluster passes with 0.4 ps.
+- This is not a clean run of one commit from an empty folder; one of ``650539c`` or later is owed.

@@ -6,19 +6,19 @@ dfc_cluster,bench_macs_per_cycle,128
 dfc_cluster,bench_port_words_per_cycle,1
 dfc_cluster,bench_workload_end_ns,2367.04
 dfc_cluster,bench_workload_start_ns,1401.4
-dfc_cluster,cell_area_um2,8904.05
+dfc_cluster,cell_area_um2,8883.03
 dfc_cluster,core_area_um2,96919
 dfc_cluster,die_area_um2,98337.2
 dfc_cluster,excepted_endpoints,396
 dfc_cluster,exceptions,21
-dfc_cluster,hold_slack_ns,-0.004648
+dfc_cluster,hold_slack_ns,0.003426
 dfc_cluster,max_delays_ns,5.943
 dfc_cluster,period_ns,0.943
-dfc_cluster,power_mw,80.8224
-dfc_cluster,setup_slack_ns,-0.009532
+dfc_cluster,power_mw,80.221
+dfc_cluster,setup_slack_ns,0.000403
 dfc_cluster,synth_cells,29267
 dfc_cluster,timed_endpoints,63594
-dfc_cluster,wire_length_um,509828
+dfc_cluster,wire_length_um,498245
 dfc_tile,bench_cycles,5761
 dfc_tile,bench_idle_end_ns,2627.3
 dfc_tile,bench_idle_start_ns,1684.31

@@ -14,8 +14,18 @@ control block in the bands around them, units by colour (run record `runs/signof
 
 ## Status
 
-Release 1.0 is delivered but the design is not signed off: `dfc_tile` passes sign-off, `dfc_cluster` does
-not. The figures below come from the clean `make signoff` of commit `8a80f49`: a fresh clone, an empty build
+Both levels read SIGNOFF PASS at commit `650539c`: `dfc_tile` with 28 checks and `dfc_cluster` at its ECO stage
+(`7_eco`) with 29, the project's own checks passing on the same databases (`runs/lanes_constant_650539c.rst`). The databases come from a
+build of `2dc7a7c` from an empty folder at 12 threads, continued at `dab87ed` for the cluster's ECO, whose synthesized
+netlists equal those of `650539c` (the tile byte for byte, the cluster apart from source positions). It is not a
+clean `make signoff` of one commit from an empty folder, and a clean run of `650539c` or later is still owed; Release
+1.0 was delivered before it and is not signed off. Cluster sign-off at `650539c`: setup +0.4 ps at SS, hold
++3.4 ps, 80.22 mW at the workload, drop 1.061% against 1.8%, every check passed. Own checks: flat timing slow setup
++8.9 ps (`config_address[1]` into `u_tile_r0_c3`), fast hold +3.4 ps; power ratio 6.67%; drop maps at 1.25 x peak,
+stack 2.111% VDD and 2.095% VSS against 3%; floorplan, scan shift, scan false path and abstract checks pass. The
+`--release` runs of both levels at `650539c` were started after it.
+
+The last clean run, described next, is the clean `make signoff` of commit `8a80f49`: a fresh clone, an empty build
 folder, 12 threads and the locked limits beside it, 02:41 to 08:53 UTC on 2026-12-23 (run record
 `runs/signoff_clean_8a80f49.rst`). It is the first run of the tile's 2.7 um M5 straps, the cluster pack fix and
 the ECO's larger margins together. `signoff/pending` is empty at that commit, so every miss reads as a failure.
@@ -73,10 +83,8 @@ same as before and the cluster's netlist differs only in source positions (`runs
 
 Since `4b82dc4` the ECO's route routes every signal net again, each net that the edit did not change within the
 route stage's guides; the route that kept wires stopped with DRT-1231 on every try at `aa504e0`
-(`runs/signoff_continued_aa504e0.rst`). Its first run on the cluster, on a build of `2dc7a7c` continued at
-`dab87ed`, was running when this README was last written. On that build's databases `dfc_tile` reads SIGNOFF PASS
-at `650539c` (28 checks, the same figures as above); the cluster's sign-off at `650539c` follows its ECO route
-(`runs/lanes_constant_650539c.rst`). That build is not a clean run of `650539c`, which is still owed.
+(`runs/signoff_continued_aa504e0.rst`). On the build above it ended with no violation, its passes close to the
+route stage's (`runs/lanes_constant_650539c.rst`).
 
 CI passed in a fresh clone with an empty HOME at `5d4a610` (17 passed, 0 failed, the lanes bench and its self-test
 among them). At `569a54a` it read 16 passed and 1 failed: the tile's design check found the instance override of
@@ -84,9 +92,8 @@ among them). At `569a54a` it read 16 passed and 1 failed: the tile's design chec
 
 Known weaknesses:
 
-- The ECO's route has run once on the cluster (above). Before `4b82dc4` its whole re-route moved wires that the
-  edit stage had timed (24.3 ps of setup on the trial of `e66d4fb`), and keeping the wires of unchanged nets
-  stopped the detailed router with DRT-1231.
+- The cluster's setup margin at sign-off is 0.4 ps. The ECO's route, although it follows the route stage's guides,
+  cost the worst path 21.0 ps against the edit stage's +21.4 ps, and fast hold fell from +8.1 ps to +3.4 ps.
 - On the trial of `e66d4fb`, flat timing read fast hold 0.0 ps from a tile's `config_read_data[6]` into the
   top's deskew storage: no margin at FF for a tile output into the top when both levels are timed flat.
 - A tile's outputs drive weakly: about 72 ps into 11.5 fF at SS on a stall output, and the view of the current
@@ -113,9 +120,9 @@ Known weaknesses:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +16.8 ps, hold +8.5 ps, extracted | `runs/signoff_clean_8a80f49.rst` |
-| Core clock, cluster | 943 ps | setup -9.5 ps at SS on 1 endpoint (`scan_out[13]`, fixed in `97273be`, not routed), hold -3.2 to -4.6 ps on 1 or 2 endpoints (`stall_south_in[0]` without its port buffer, open) | `runs/signoff_clean_8a80f49.rst` |
-| Core clock, flat | 943 ps | slow setup -9.5 ps and hold -3.2 ps, the sign-off paths; fast setup +98.1 ps, hold -3.6 ps; into a tile setup +79.9 ps, inside a tile hold +8.5 ps at FF | `runs/signoff_clean_8a80f49.rst` |
+| Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +16.8 ps, hold +8.5 ps, extracted | `runs/lanes_constant_650539c.rst` |
+| Core clock, cluster | 943 ps | setup +0.4 ps at SS, hold +3.4 ps, at the ECO stage | `runs/lanes_constant_650539c.rst` |
+| Core clock, flat | 943 ps | slow setup +8.9 ps (into `u_tile_r0_c3`), slow hold +17.8 ps; fast hold +3.4 ps | `runs/lanes_constant_650539c.rst` |
 | Throughput | 8 x LANES = 128 MACs per cycle, 1 word per port per cycle | 128 MACs per cycle, 1.0 word per port per cycle | bench run `test=workload` |
 | Freeze latency | at most 5 cycles | 2 edges after a boundary stall, asserted | bench run `test=edge_stall` |
 | Hop latency | at most 4 cycles | 2 in the cluster, 4 across an edge, asserted | bench run `test=hop_latency` |
@@ -124,14 +131,14 @@ Known weaknesses:
 | Top cells | about 27,500 (specification, section Size of the top; 14,000 in the statement of work) | 29,267 | cluster synthesis of `8e9c781` |
 | Channels | at most 10 um | 9.77 and 8.91 um | cluster floorplan |
 | Routing layers | tile M1 to M6, top to M7, M8 and M9 power | tile routed on M2 to M6, cluster on M2 to M7 with M8 and M9 power, 0 router violations | sign-off runs |
-| Static IR drop | 3% per rail at 1.25 x peak, split 0.6% tile and 1.8% top at peak | sign-off at the workload passes at both levels (tile 0.184%, cluster 1.062%); own maps at 1.25 x peak: stack 2.032% VDD and 2.127% VSS, top 1.619% and 1.698% within 2.25%, tile 0.413% and 0.429% within 0.75% | `runs/signoff_clean_8a80f49.rst` |
-| Idle power | at most 15% of full load | 6.93% (9.825 mW against 141.865 mW, routed, TT) | `runs/signoff_clean_8a80f49.rst` |
-| SLVT share | at most 35% of cells at each level | tile 8.4% (2,642 of 31,536), cluster 8.5% (3,757 of 44,352), routed | floorplan checks of `runs/signoff_clean_8a80f49.rst` |
-| Power | | tile 7.76 mW, cluster 80.82 mW at the workload (TT, sign-off) | `runs/signoff_clean_8a80f49.rst` |
+| Static IR drop | 3% per rail at 1.25 x peak, split 0.6% tile and 1.8% top at peak | sign-off at the workload passes at both levels (tile 0.184%, cluster 1.061%); own maps at 1.25 x peak: stack 2.111% VDD and 2.095% VSS, top 1.698% and 1.667% within 2.25%, tile 0.413% and 0.429% within 0.75% | `runs/lanes_constant_650539c.rst` |
+| Idle power | at most 15% of full load | 6.67% (9.424 mW against 141.226 mW, routed, TT) | `runs/lanes_constant_650539c.rst` |
+| SLVT share | at most 35% of cells at each level | tile 8.4% (2,642 of 31,536), cluster 7.9% (3,457 of 43,999), routed | floorplan checks of `runs/lanes_constant_650539c.rst` |
+| Power | | tile 7.76 mW, cluster 80.22 mW at the workload (TT, sign-off) | `runs/lanes_constant_650539c.rst` |
 | Coverage | 90% of lines and branches | passes at both levels (cluster 99.3% lines, 99.2% branches) | `runs/signoff_clean_8a80f49.rst` |
 | Mutants | 26 of 30 and 14 of 20 | both levels pass; tile 28 of 30 (survivors 12 and 22) and 19 of 20 (94), cluster 30 of 30 and 19 of 20 (survivor 90) | `runs/signoff_clean_8a80f49.rst` |
 
-Figures above come from the clean `make signoff` of `8a80f49` (`runs/signoff_clean_8a80f49.rst`), and
+Figures in the table come from the sign-off at `650539c` (`runs/lanes_constant_650539c.rst`) where it names that record, and
 otherwise from the runs named beside them.
 
 ## Building
