@@ -717,12 +717,12 @@ ideal and hold is not yet repaired. Overflow is the global placer's final figure
      - aa504e0
    * - :doc:`lanes_constant_650539c` (build of 2dc7a7c, continued at dab87ed)
      - dfc_cluster
-     - ECO edit at a 10 ps hold margin, then the route within the route stage's guides
-     - +21.4 (edit stage)
-     - 0 (edit stage)
-     - +8.1 (edit stage, FF)
+     - ECO route within the route stage's guides; SIGNOFF PASS at 650539c on these databases
+     - +0.4
+     - 0
+     - +3.4
      - 0 (global route)
-     - route running when written
+     - 0
      -
      -
      - dab87ed
