@@ -190,8 +190,8 @@ The same clone ran ``signoff run signoff/dfc_cluster.toml -D stage=7_eco --recor
 
 Every own check passed (``fourstate``, ``lanes-bench`` and its self-test, both scan shifts, the scan false path,
 both floorplan checks, the abstracts, flat timing, the power ratio, the drop maps). The RTL simulations among them
-ran at ``dab87ed``; CI ran them at ``5d4a610`` with the same result. ``make views`` and the layout picture of this
-build were not made.
+ran at ``dab87ed``; CI ran them at ``5d4a610`` with the same result. ``make views`` of this build was not run. The
+layout picture ``runs/dfc_cluster_7_eco.png`` is of this build's ``7_eco.odb``.
 
 What it decided
 ---------------

@@ -9,8 +9,8 @@ register ring node on its own clock, and the root clock-gate control.
 
 ![Routed cluster](runs/dfc_cluster_7_eco.png)
 
-The cluster after its ECO and whole new route: eight tiles with the top's deskew buffers, stall groups and
-control block in the bands around them, units by colour (run record `runs/signoff_clean_8a80f49.rst`).
+The cluster after its ECO and its route: eight tiles with the top's deskew buffers, stall groups and
+control block in the bands around them, units by colour (the signed-off build of `runs/lanes_constant_650539c.rst`).
 
 ## Status
 
