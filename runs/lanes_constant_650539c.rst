@@ -193,6 +193,16 @@ both floorplan checks, the abstracts, flat timing, the power ratio, the drop map
 ran at ``dab87ed``; CI ran them at ``5d4a610`` with the same result. ``make views`` of this build was not run. The
 layout picture ``runs/dfc_cluster_7_eco.png`` is of this build's ``7_eco.odb``.
 
+Release runs
+------------
+
+``signoff run ... --release`` of both levels at ``650539c`` on the same databases, from 15:00 (tile 4 jobs, cluster 9):
+
+::
+
+   SIGNOFF PASS dfc_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS dfc_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 What it decided
 ---------------
 

@@ -23,7 +23,7 @@ clean `make signoff` of one commit from an empty folder, and a clean run of `650
 +3.4 ps, 80.22 mW at the workload, drop 1.061% against 1.8%, every check passed. Own checks: flat timing slow setup
 +8.9 ps (`config_address[1]` into `u_tile_r0_c3`), fast hold +3.4 ps; power ratio 6.67%; drop maps at 1.25 x peak,
 stack 2.111% VDD and 2.095% VSS against 3%; floorplan, scan shift, scan false path and abstract checks pass. The
-`--release` runs of both levels at `650539c` were started after it.
+`--release` runs of both levels at `650539c` on the same databases read SIGNOFF PASS (tile 29 checks, cluster 30).
 
 The last clean run, described next, is the clean `make signoff` of commit `8a80f49`: a fresh clone, an empty build
 folder, 12 threads and the locked limits beside it, 02:41 to 08:53 UTC on 2026-12-23 (run record
